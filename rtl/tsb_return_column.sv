@@ -53,6 +53,7 @@ module tsb_return_column
       .push_data({rsp_tag[s], rsp_data[s]}),
       .pop(pop[s]),
       .empty(empty[s]),
+      .empty_next(),
       .head_select(head_select[s]),
       .slots(slots[s])
     );

@@ -9,11 +9,13 @@ module tsb_slot_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
   output logic empty,
+  output logic empty_next,
   output logic [DEPTH-1:0] head_select,
   output logic [DEPTH-1:0][WIDTH-1:0] slots
 );
 
   logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] occupied_next;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] slot_clk;
 
@@ -30,14 +32,17 @@ module tsb_slot_queue #(
     end
   end
 
+  assign occupied_next = (occupied & ~(head_select & {DEPTH{pop}})) | (write_select & {DEPTH{push}});
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       occupied <= '0;
     else
-      occupied <= (occupied & ~(head_select & {DEPTH{pop}})) | (write_select & {DEPTH{push}});
+      occupied <= occupied_next;
   end
 
   assign empty = ~|occupied;
+  assign empty_next = ~|occupied_next;
 
   // slot storage, one clock gate per slot
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot

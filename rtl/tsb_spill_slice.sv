@@ -73,6 +73,7 @@ module tsb_spill_slice
       .push_data({spill_fill[s], spill_thread[s], spill_data[s]}),
       .pop(take[s]),
       .empty(empty[s]),
+      .empty_next(),
       .head_select(head_select[s]),
       .slots(slots[s])
     );

@@ -14,6 +14,7 @@ module tsb_step_merge
 );
 
   logic [3:0] empty;
+  logic [3:0] empty_next;
   logic [3:0] request;
   logic [3:0] grant;
   logic [3:0] pop;
@@ -23,7 +24,6 @@ module tsb_step_merge
   logic [BEAT_BITS-1:0] selected_beat;
   logic output_free;
   logic advance;
-  logic output_clk;
 
   // receive slots
   for (genvar p = 0; p < 4; p++) begin : g_slots
@@ -38,6 +38,7 @@ module tsb_step_merge
       .push_data(step_out_beat[p]),
       .pop(pop[p]),
       .empty(empty[p]),
+      .empty_next(empty_next[p]),
       .head_select(head_select[p]),
       .slots(slots[p])
     );
@@ -51,12 +52,15 @@ module tsb_step_merge
   assign advance = output_free & |request;
   assign pop = grant & {4{output_free}};
 
+  // the grant is registered from the queues' next state, so that only an and gate stands between
+  // a register and the 288-bit select
   tsb_rr_arbiter #(
-    .COUNT(4)
+    .COUNT(4),
+    .LOOKAHEAD(1'b1)
   ) u_arbiter (
     .clk(clk),
     .reset_n(reset_n),
-    .request(request),
+    .request(~empty_next),
     .advance(output_free),
     .grant(grant)
   );
@@ -70,16 +74,12 @@ module tsb_step_merge
     .out(selected_beat)
   );
 
-  // output register
-  tsb_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(advance),
-    .scan_en(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk)
-    rt_step_out_beat <= selected_beat;
+  // output register on the free clock: behind a clock gate of its own, these port registers
+  // were clocked up to 60 ps later than the other port registers
+  always_ff @(posedge clk) begin
+    if (advance)
+      rt_step_out_beat <= selected_beat;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
