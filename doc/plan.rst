@@ -459,7 +459,7 @@ The partition outline is a 2:3 rectangle, 2 wide and 3 high, at 53% utilization.
 
 At 102 x 154 um the utilization is 53.2%. The height is rounded to a whole number of M6 strap pitches so that the power grid maps onto itself under the mirror (see Floorplan), so the final outline differs from these figures by up to a pitch. The size is set after the first synthesis.
 
-The two SRAM columns stand against the west and east edges, each with two stack banks and two closest-hit banks (127.2 um of the 154 um). They stop about 20 um short of the pin edge, leaving room beside the macro pins for hold buffers. The west column is mirrored about the y axis so that all macro pins face the 68.6 um of logic between the columns. The collector and the crossbar sit in the middle, close to the pin edge.
+The two SRAM columns stand against the west and east edges, each with two stack banks and two closest-hit banks (127.2 um of the 154 um, with 0.096 um between banks so that a wire on a bank's lowest M4 pin keeps its spacing to the bank below). They stop about 20 um short of the pin edge, leaving room beside the macro pins for hold buffers. The west column is mirrored about the y axis so that all macro pins face the 68.6 um of logic between the columns. The collector and the crossbar sit in the middle, close to the pin edge.
 
 All 1,402 partition pins lie on the edge that faces the central channel, on M3 and M5. The 102 um edge has about 2,830 M3 and 2,120 M5 tracks, so the pins take 28% of them. From west to east the pins are grouped as operand return, operand request, spill and fill, clock and reset near the middle, configuration and scan, then step out and step in. Facing partitions have their pins at the same x.
 

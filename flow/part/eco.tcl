@@ -32,6 +32,9 @@ proc cell_states {} {
   return $states
 }
 
+# a marker report from an earlier run must not stand for this one
+file delete -force $reports/eco_drc.rpt
+
 set block [ord::get_db_block]
 set setup_margin 5
 set hold_margin 5

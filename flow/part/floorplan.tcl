@@ -38,7 +38,7 @@ proc place_column {names x orientation} {
   foreach name $names {
     set master [[$::block findInst $name] getMaster]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+    set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $::macro_stack_gap}]
   }
 }
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]

@@ -9,6 +9,10 @@ set utilization_tolerance 2.0
 set stack_master fakeram_256x64
 set hit_master fakeram7_128x64
 set column_gap 20.16
+
+# banks of a column stand 0.096 um apart, because a wire on a bank's lowest pin lies
+# 0.048 um above its edge and wide M4 needs 0.072 um to the obstruction of the bank below
+set macro_stack_gap 0.096
 set macro_halo 2.0
 
 # pins, all on the south edge, listed west to east
