@@ -26,7 +26,8 @@ TOP_NETLIST := $(TOP)/synth.v
 all: part top
 part: part-place part-check part-image
 top: top-synth
-ci: function part-place part-check part-check-test part-flow-test part-early part-equivalence top-early
+ci: function part-place part-check part-check-test part-flow-test part-early part-equivalence top-early \
+  scan-link-proof-test
 
 # settings of each level, seen by every run whose target lies in its folder
 $(PART)/%: export DESIGN_NAME := tsb_part
@@ -281,13 +282,28 @@ $(PART)/scan_flush_faults.txt: $(PART_SCAN_NETLIST) $(SCAN_FLUSH) tests/cases/sc
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep '^scan_faults:' $@.log > $@
 
+# the top's false paths on the scan links rest on this: every load of a partition scan input is a scan
+# data pin enabled by scan_en, and the same check must fail on a netlist with a planted leak
+SCAN_LINK_NETLIST ?= $(PART_FINAL)/tsb_part.v
+$(PART)/scan_link_proof.txt: $(SCAN_LINK_NETLIST) scripts/scan_link_proof.py
+	scripts/scan_link_proof.py $(SCAN_LINK_NETLIST) tsb_part | tee $@.log
+	mv $@.log $@
+$(BUILD)/scan_link_proof_faults.txt: scripts/scan_link_proof.py tests/cases/scan_link_fault.v
+	@mkdir -p $(@D)
+	if scripts/scan_link_proof.py tests/cases/scan_link_fault.v tsb_part > $@.log 2>&1; then \
+	  cat $@.log; echo "scan_link_proof passed a netlist with a planted leak"; exit 1; fi
+	grep 'FAIL' $@.log | tee $@
+
 .PHONY: part-scan-flush top-scan-flush reset-xcheck part-scan-flush-test reset-xcheck-test dft-test
+.PHONY: scan-link-proof scan-link-proof-test
+scan-link-proof: $(PART)/scan_link_proof.txt
+scan-link-proof-test: $(BUILD)/scan_link_proof_faults.txt
 part-scan-flush: $(PART)/scan_flush.txt
 top-scan-flush: $(TOP)/scan_flush.txt
 reset-xcheck: $(RESET_XCHECK)/top.txt $(RESET_XCHECK)/part.txt
 part-scan-flush-test: $(PART)/scan_flush_faults.txt
 reset-xcheck-test: $(RESET_XCHECK)/faults.txt
-dft-test: part-scan-flush-test reset-xcheck-test
+dft-test: part-scan-flush-test reset-xcheck-test scan-link-proof-test
 
 .PHONY: part-synth part-floorplan part-place part-check part-check-test part-flow-test part-image part-early part-equivalence
 .PHONY: part-budgets top-synth top-early clean-part clean-top
@@ -329,4 +345,4 @@ FORCE:
 signoff: part-layout top-gds
 	signoff run signoff/tsb_part.toml -j $(NUM_CORES)
 	signoff run signoff/tsb_top.toml -j $(NUM_CORES)
-	$(MAKE) part-check part-scan-flush top-scan-flush reset-xcheck dft-test
+	$(MAKE) part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test

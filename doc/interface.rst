@@ -34,7 +34,7 @@ Top ports
    * - ``scan_out``
      - out
      - 4
-     - scan chain outputs
+     - scan chain outputs, defined only while ``scan_en`` is high
    * - ``rt_step_in_valid``
      - in
      - 1
