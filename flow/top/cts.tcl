@@ -30,7 +30,9 @@ if {[llength $banks] != 2} {
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew 20
-set clock_slew 60
+# sign-off holds clock pins to 60 ps at the typical corner, and routed wires added up to 2 ps there over a
+# tree built to that figure on estimated wires
+set clock_slew 50
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
   -max_skew $clock_skew -max_slew $clock_slew
 
