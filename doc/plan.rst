@@ -79,7 +79,7 @@ Top units
      - East end. Takes one beat per cycle from ``rt_step_in`` into an eight-entry buffer with a registered ready. Sends each step, hit and init beat to the partition named by its ``part`` field when that partition has a step-input credit. A beat may leave ahead of older beats of other partitions, never ahead of an older beat of its own partition or of a configuration beat, so a partition whose queue is full does not stop the other three. Passes configuration beats to the decoder. Merges the four response streams onto ``rt_step_out`` in any fair order, holding each beat until ``rt_step_out_ready``.
    * - configuration decoder
      - ``tsb_cfg``
-     - Holds ``CTRL`` and ``TMAX``, which are seen only through markers. Sends each register write as a marker beat into all four step streams in stream order, each when that partition has a credit.
+     - Tracks the ``cfg_ack`` of every marker that the router sends and holds the next configuration beat until all four have arrived. ``CTRL`` and ``TMAX`` are held only in the partitions, since nothing outside reads them, so the top keeps no copy.
    * - operand return path
      - ``tsb_return``
      - West end request register, and the request to the owning partition on its credits (``OPR_REQ_CREDITS``). A 2:1 merge of each column's two partitions in the central channel (``OPR_RSP_CREDITS`` slots per partition) and a 2:1 merge of the columns at the west end into the ``vrf_opr_rsp_*`` register. The VRF applies no back-pressure.
@@ -252,7 +252,7 @@ Groups commit in the order in which the partition receives them, so equal t valu
 Configuration markers
 ---------------------
 
-A configuration beat goes from the router to ``tsb_cfg``, which writes its register and sends the beat itself (kind 3) as a marker into all four partitions' step streams, in stream order. A partition applies the marker to its own copies of ``CTRL`` and ``TMAX`` when the marker leaves its step queue, pulses ``cfg_ack`` once and sends no response. The router holds the next configuration beat until all four partitions have pulsed ``cfg_ack`` for the previous marker. Step, hit and init beats sent after a configuration beat may flow, because they queue behind the marker in each partition's stream. Each beat therefore runs under exactly the register values written before it on ``rt_step_in``, whichever partition it goes to.
+The router sends a configuration beat itself (kind 3) as a marker into all four partitions' step streams, in stream order, each when that partition has a credit. A partition applies the marker to its own copies of ``CTRL`` and ``TMAX`` when the marker leaves its step queue, pulses ``cfg_ack`` once and sends no response. The router holds the next configuration beat until all four partitions have pulsed ``cfg_ack`` for the previous marker. Step, hit and init beats sent after a configuration beat may flow, because they queue behind the marker in each partition's stream. Each beat therefore runs under exactly the register values written before it on ``rt_step_in``, whichever partition it goes to.
 
 Clocking
 --------

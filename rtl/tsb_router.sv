@@ -22,10 +22,7 @@ module tsb_router
   input  logic [3:0][BEAT_BITS-1:0] step_out_beat,
   output logic [3:0] step_out_credit,
   input  logic markers_outstanding,
-  output logic [3:0] marker_sent,
-  output logic config_write,
-  output logic [7:0] config_address,
-  output logic [WORD_BITS-1:0] config_data
+  output logic [3:0] marker_sent
 );
 
   localparam int CREDIT_BITS = $clog2(STEP_IN_CREDITS + 1);
@@ -166,9 +163,6 @@ module tsb_router
   );
 
   assign marker_sent = marker_send;
-  assign config_write = marker_complete;
-  assign config_address = out_beat[18:11];
-  assign config_data = out_beat[63:32];
 
   // entries and their order
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry

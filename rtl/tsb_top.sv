@@ -60,9 +60,6 @@ module tsb_top
 
   logic markers_outstanding;
   logic [3:0] marker_sent;
-  logic config_write;
-  logic [7:0] config_address;
-  logic [WORD_BITS-1:0] config_data;
 
   // reset registers
   always_ff @(posedge clk) begin
@@ -101,19 +98,13 @@ module tsb_top
     .step_out_beat(step_out_beat),
     .step_out_credit(step_out_credit),
     .markers_outstanding(markers_outstanding),
-    .marker_sent(marker_sent),
-    .config_write(config_write),
-    .config_address(config_address),
-    .config_data(config_data)
+    .marker_sent(marker_sent)
   );
 
   tsb_cfg u_cfg (
     .clk(clk),
     .reset_n(reset_second_n),
     .partitions_live(partitions_live),
-    .config_write(config_write),
-    .config_address(config_address),
-    .config_data(config_data),
     .marker_sent(marker_sent),
     .cfg_ack(cfg_ack),
     .markers_outstanding(markers_outstanding)
