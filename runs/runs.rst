@@ -322,6 +322,36 @@ fillers. The figures rest on the abstract SRAM models and are estimates.
      - 6
      - 12,692
      - 56.8%
+   * - 15
+     - 47,709
+     - clock tree
+     - +16.2
+     - 0
+     - +7.3
+     - not routed
+     - not routed
+     - 12,606
+     - 56.4%
+   * - 15
+     - 48,660
+     - global route
+     - +16.2
+     - 0
+     - +8.8
+     - 37
+     - not routed
+     - 12,698
+     - 56.8%
+   * - 15
+     - 48,660
+     - detailed route, no ECO round needed
+     - +25.0
+     - 0
+     - +6.9
+     - 37
+     - 0
+     - 12,698
+     - 56.8%
 
 Run 1 set the outline and the first placement, with port delays of a first guess. Run 2 took the
 first budget set of ``doc/budgets.rst`` on the same RTL. Runs 3 and 4 followed changes of the RTL, and
@@ -336,10 +366,12 @@ after further changes to the stack issue, the arbiter and the write buffers. Run
 same RTL, changed how the ports are buffered, since the repairs of run 11 had folded two port inverters
 into logic. Run 12 put a buffer on every port and run 13 on every port that meets more than registers,
 which cost the scan outputs their slack. In run 12 the ECO stage also padded hold where it already
-met, which it no longer does. Run 14 keeps a lone buffer or inverter where one stands at the port. Figures marked not kept were overwritten by the
-next run.
+met, which it no longer does. Run 14 keeps a lone buffer or inverter where one stands at the port.
+Run 15 stands the banks of each column 0.096 um apart, which removed the six M4 spacing markers of
+runs 9 to 14, and its layout went through the whole sign-off run. Figures marked not kept were
+overwritten by the next run.
 ``part_place_first.rst`` records runs 1 to 6 and ``part_equivalence_moving_rtl.rst`` the equivalence run
-that failed between them. ``part_route_first.rst`` records runs 7 to 14 and their sign-off.
+that failed between them. ``part_route_first.rst`` records runs 7 to 14 and their sign-off, ``part_signoff_run15.rst`` run 15.
 
 Top runs
 --------
@@ -348,7 +380,9 @@ Each row is one stage of a run of the top flow (``make top-gds``). Run 1 is the 
 placement (``top_floorplan.rst``). Run 2 is the scan, clock tree, route and GDS of ``top_route.rst``,
 through the partition's routed views, and its final layout went through the whole sign-off run. Run 3
 is the same flow on the RTL with the router's eight-beat buffer and the partition's views from that
-RTL, with a setup repair after the hold repairs; its last row comes from a timing-only sign-off run. Setup
+RTL, with a setup repair after the hold repairs; its last row comes from a timing-only sign-off run. Run 4
+is the same flow on the RTL with the step merge's registered grant and the partition views of run 15,
+with the scan links cut from functional timing, so its WNS is the functional one. Setup
 WNS and TNS are those of the functional mode at the slow corner. From the clock tree on, the setup misses
 are the scan links between the levels, and the functional WNS stands in brackets. Hold is the worst of
 both modes at the slow corner and, from global route, at the fast corner. The detailed route row comes
@@ -484,3 +518,39 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 106,365
+   * - 4
+     - 35,877
+     - clock tree
+     - +83.2
+     - 0
+     - +15.9
+     - not routed
+     - not routed
+     - 105,019
+   * - 4
+     - 42,563
+     - global route
+     - +39.1
+     - 0
+     - -48.6
+     - 0
+     - not routed
+     - 105,569
+   * - 4
+     - 51,641
+     - detailed route
+     - -16.2
+     - -51.0
+     - -17.5
+     - 0
+     - 0
+     - 106,289
+   * - 4
+     - 54,344
+     - routed hold and setup, final (flow)
+     - +11.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 106,495

@@ -1,0 +1,25 @@
+name,figure,value
+tsb_part,bench_cycles,9105
+tsb_part,bench_measure_end_ns,8007.1
+tsb_part,bench_measure_start_ns,511.1
+tsb_part,bench_operand_latency_cycles,8
+tsb_part,bench_operand_per_kcycle,498.2
+tsb_part,bench_single_owner_measure_end_ns,3270.6
+tsb_part,bench_single_owner_measure_start_ns,459.6
+tsb_part,bench_single_owner_operand_per_kcycle,433
+tsb_part,bench_single_owner_step_in_per_kcycle,385
+tsb_part,bench_single_owner_step_out_per_kcycle,383
+tsb_part,bench_step_in_per_kcycle,932.8
+tsb_part,bench_step_out_per_kcycle,927.5
+tsb_part,cell_area_um2,8371.76
+tsb_part,core_area_um2,22337.1
+tsb_part,die_area_um2,23004.5
+tsb_part,excepted_endpoints,0
+tsb_part,exceptions,1
+tsb_part,hold_slack_ns,0.006448
+tsb_part,period_ns,0.937
+tsb_part,power_mw,64.0127
+tsb_part,setup_slack_ns,0.038544
+tsb_part,synth_cells,37099
+tsb_part,timed_endpoints,69654
+tsb_part,wire_length_um,405506
