@@ -139,7 +139,7 @@ $(TOP)/early.txt: $(TOP)/keys/early.key
 	signoff run signoff/tsb_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(TOP)/early | tee $@
 
 # lock, design description, bench and mutants of both levels
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 .PHONY: function part-function top-function
 function: part-function top-function
 part-function:

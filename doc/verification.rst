@@ -67,7 +67,7 @@ Runs
      - first review, findings 3 and 12
      - ``step_in_per_kcycle``, ``step_out_per_kcycle``, ``operand_per_kcycle``, ``measure_start_ns``, ``measure_end_ns``
    * - ``+test=latency``
-     - 160 operand reads, one at a time with gaps of 0 to 3 cycles, after inits and hit groups, with no step traffic. A read longer than 10 cycles fails the run.
+     - 160 operand reads, one at a time with gaps of 0 to 3 cycles, after inits and hit groups, with no step traffic. A read longer than 10 cycles fails the run. Because nothing else uses the banks, every read must also take exactly the eight cycles of the operand pipeline in the specification (Operand latency), and a read of any other length fails the run.
      - the operand latency limit, and the correction on the arbiter to SRAM path
      - ``operand_latency_cycles`` (the largest)
    * - ``+test=single_owner``
@@ -79,15 +79,15 @@ Runs
      - the correction on ready outputs in reset, and the reset rules
      - none
    * - ``+test=backpressure``
-     - 5,000 cycles of the random mix on one warp per partition, step beats offered in 75% of cycles, operand reads in bursts of 4 to 16 cycles with gaps of 8 to 60, ``rt_step_out_ready`` high in 55% of cycles and held low for 40 to 300 cycles about once in a hundred.
+     - The spill storm of ``+test=stacks`` on another warp, with ``rt_step_out_ready`` high in 55% of cycles. Then 5,000 cycles of the random mix on one warp per partition, step beats offered in 75% of cycles, operand reads in bursts of 4 to 16 cycles with gaps of 8 to 60, ``rt_step_out_ready`` high in 55% of cycles and held low for 40 to 300 cycles about once in a hundred.
      - second review, finding 5
      - none
    * - ``+test=collisions``
-     - Four hit groups back to back on one lane pair with reads of the same warp between them (10.0 committed, then 5.0 wins on the even lane and 20.0 loses on the odd one, then 7.0 loses and 9.0 wins, then a tie). Beats back to back on one lane group that push onto an odd entry (half-word write), pop it, pop the entry below, push onto the even entry (whole-word write) and push and pop again, with partner lanes out of step, also after the rotation that a spill causes, and with step beats offered in every cycle, in 60% and in 30% of cycles. The t compare on ties, zeros of both signs, NaN, denormals and infinities, committed NaN, -0 and +0 from ``TMAX``, and inits between hit groups on the same lanes. Then 3,000 cycles of the random mix on two lane groups with reads of their warp in every cycle.
+     - Four hit groups back to back on one lane pair with reads of the same warp between them (10.0 committed, then 5.0 wins on the even lane and 20.0 loses on the odd one, then 7.0 loses and 9.0 wins, then a tie). Beats back to back on one lane group that push onto an odd entry (half-word write), pop it, pop the entry below, push onto the even entry (whole-word write) and push and pop again, with partner lanes out of step, also after the rotation that a spill causes, and with step beats offered in every cycle, in 60% and in 30% of cycles. Writes held in the deferred-write buffers in partitions 1 and 2: two lane groups pop and push every lane in every other beat, which keeps the stack banks busy with reads, while the other two lane groups push twice and pop twice onto one word, so whole-word and half-word writes merge in every buffer entry before they are written back. Every entry is popped at the end. The t compare on ties, zeros of both signs, NaN, denormals and infinities, committed NaN, -0 and +0 from ``TMAX``, and inits between hit groups on the same lanes. Then 3,000 cycles of the random mix on two lane groups with reads of their warp in every cycle.
      - first review, finding 2, and second review, finding 1
      - none
    * - ``+test=stacks``
-     - Thirteen pushes and eleven pops on one lane group in partitions 0 and 2, so a pop follows at once the pop that empties a stack whose overflow group is full. Diverged depths of 6 to 13 pushes. A warp at eight entries in every partition spills on all lanes at once, and one lane group then pops into its fill at once, with ``rt_step_out_ready`` high in half the cycles. ``CTRL`` bit 0 cleared with and without a full overflow group. Then 3,000 cycles of deep random traffic with ``CTRL`` bit 0 cleared in 30% of the writes.
+     - Thirteen pushes and eleven pops on one lane group in partitions 0 and 2, so a pop follows at once the pop that empties a stack whose overflow group is full. Diverged depths of 6 to 13 pushes. A warp at eight entries in every partition spills on all lanes at once, and one lane group then pops into its fill at once, with ``rt_step_out_ready`` high in half the cycles. In every partition each even lane spills in the beat in which its odd partner pops into a fill, and then the other way round, so a fill request follows the spill of the other thread of its spill-bank row on the channel. ``CTRL`` bit 0 cleared with and without a full overflow group. The spill storm: in every partition and lane group, lane pairs either push in every beat, so they spill every fourth beat, or alternate between a spill and a fill, for 30 rounds, and every entry is then popped. Both spill slices are then busy enough that in some runs a spill merges into the pending write of its row. Then 3,000 cycles of deep random traffic with ``CTRL`` bit 0 cleared in 30% of the writes.
      - first review, findings 4 to 7, and second review, finding 2
      - none
    * - ``+test=configuration``
@@ -111,7 +111,7 @@ Runs
      - as ``+test=collisions``
      - none
 
-Every run also prints ``FIGURE cycles`` and ends with counts of the events that the model saw (pushes, pops, empty pops, spills, fills, truncations, drops, inits, hit lanes, wins, ties, NaN compares, checked read lanes and lanes read with a group in flight).
+Every run also prints ``FIGURE cycles`` and ends with counts of the events that the model saw (pushes, pops, empty pops, spills, fills, truncations, drops, inits, hit lanes, wins, ties, NaN compares, checked read lanes and lanes read with a group in flight) and the longest wait of a response beat.
 
 A throughput figure is the number of transfers in the measured window for each 1,000 cycles: beats taken on ``rt_step_in`` (configuration beats included), responses taken on ``rt_step_out``, and operand returns. The operand latency is the number of clock edges from the edge that takes the read to the edge that samples its return, so a return valid in the eighth cycle after the request counts 8.
 
@@ -128,12 +128,12 @@ Where the interface specification leaves room, the bench takes these readings:
 Not covered
 -----------
 
-The bench cannot see the partition channels, so their credits, the marker acknowledgement and the spill engine's row merge are checked only through their effect at the pins. It does not check that ready outputs come from registers, and it holds ``scan_en`` low. The throughput goals are judged by sign-off from the printed figures, not by the bench.
+The bench cannot see the partition channels, so their credits, the marker acknowledgement and the spill engine's row merge are checked only through their effect at the pins. A row merge happens only when a spill waits at least four cycles in its slice, so that the spill of the other thread of its row arrives behind it. The spill storm brings that about in some runs but not in all, and which runs reach it can change with the traffic. The bench does not check that ready outputs come from registers, and it holds ``scan_en`` low. The throughput goals are judged by sign-off from the printed figures, not by the bench, and so is the timing of the step path, which the specification leaves free.
 
 Results
 -------
 
-Measured on the RTL in Verilator, seed 1 unless stated. All twelve runs pass, and each of the nine tests also passed with seeds 2 to 9. The twelve runs took 5.5 seconds of simulation together. The bench has not yet been run on netlists, and its line and branch coverage and the mutants have not been measured.
+Measured on the RTL in Verilator, seed 1 unless stated. All twelve runs pass, and each of the nine tests also passed with seeds 2 to 9. The twelve runs took 8.3 seconds of simulation together in the sign-off bench check, on a machine shared with other jobs. The bench has not yet been run on netlists.
 
 .. list-table::
    :header-rows: 1
@@ -143,24 +143,74 @@ Measured on the RTL in Verilator, seed 1 unless stated. All twelve runs pass, an
      - measured
    * - ``step_in_per_kcycle``
      - at least 900
-     - 711.1
+     - 932.8
    * - ``step_out_per_kcycle``
      - at least 900
-     - 708.1
+     - 927.5
    * - ``operand_per_kcycle``
      - at least 450
-     - 499.8
+     - 498.2
    * - ``operand_latency_cycles``
      - at most 10
      - 8
    * - ``single_owner_step_in_per_kcycle``
      -
-     - 321.0
+     - 385.0
    * - ``single_owner_step_out_per_kcycle``
      -
-     - 318.7
+     - 383.0
    * - ``single_owner_operand_per_kcycle``
      -
-     - 430.7
+     - 433.0
 
-The step throughput misses its goal.
+Every figure that has a goal meets it.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures line and branch coverage and the mutant score at each level over all twelve runs, with the default draw of mutants. A module's instances count once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants over all modules
+     - mutants in control logic
+   * - partition
+     - 821 of 821
+     - 318 of 318
+     - 29 of 30
+     - 17 of 20
+   * - top
+     - 1,054 of 1,054
+     - 415 of 415
+     - 27 of 30
+     - 19 of 20
+
+One branch is excluded at both levels, with its reason in the sign-off configuration: the commit's write state never waits for a closest-hit buffer, because no buffer can be full there. The spill slice's row merge is reached in ``+test=backpressure`` and ``+test=backpressure +seed=3``.
+
+Each remaining mutant changes only the cycle in which something happens, never a value or an order that the specification defines, so no check at the pins can catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the outputs stay correct
+   * - partition 30
+     - Closest-hit bank 1 never puts its own buffer ahead of demand reads.
+     - Every hit group and every init places one entry for each lane pair in each of the four banks, so another bank reaches half full at about the same time, and its priority stops the demand reads of all four banks.
+   * - partition 92
+     - A second returned fill group no longer follows the first at once.
+     - A beat may be decoded between the two groups. It is held if it touches the second group's thread, so the group is still written before that thread is used.
+   * - partition 101 and 103, top 97
+     - The waiting item's pops never issue beside the executing item (partition), or only for items without pops (top).
+     - The pops issue when their item executes. With the early pops off, the workload gives 936.0 step beats per 1,000 cycles instead of 932.8.
+   * - top 1 and 27
+     - One deferred-write buffer entry never reads its missing half.
+     - A read still takes the valid half from the buffer and the other from the bank, and the entry is written back once a later write completes it.
+   * - top 9
+     - A spill slice keeps its priority on the partition that has just been served.
+     - The other partition of the column waits longer. No order between partitions is specified.

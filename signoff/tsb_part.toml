@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into four chains after the floorplan"
 
+# the commit's write state always finds a free entry in every closest-hit buffer
+[[coverage.exclude]]
+module = "tsb_commit"
+text = ["if (write_step) begin"]
+reason = "only the commit inserts into the closest-hit buffers, and it inserts nothing between its t read and the write state. The t read is granted only in a cycle whose previous cycle left no buffer with two or more entries of which one could be served, and a missing-half read keeps its entry busy for two cycles, so each buffer then held at most two entries, and the item before may have added a third. Every buffer therefore has one of its four entries free in the write state, so write_step is always high there."
+
 # port budgets of the first budget set (Port budgets, first set)
 [[timing.port]]
 name = "*"

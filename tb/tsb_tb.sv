@@ -12,6 +12,8 @@ module tsb_tb;
   localparam int READ_FULL = 2;
   localparam int READ_BURST = 3;
 
+  localparam int OPERAND_PIPELINE_CYCLES = 8;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
@@ -75,6 +77,7 @@ module tsb_tb;
   int errors;
   string error_lines [$];
   tsb_response expected [4][$];
+  longint expected_taken [4][$];
   tsb_read reads_out [4][$];
   tsb_read tag_read [64];
   bit tag_busy [64];
@@ -118,6 +121,7 @@ module tsb_tb;
   longint window_start;
   longint window_end;
   int latency_max;
+  longint response_wait_max;
   int latency_min;
   longint latency_sum;
   longint latency_count;
@@ -158,6 +162,7 @@ module tsb_tb;
       $display("operand latency: min %0d max %0d mean %0.2f over %0d reads", latency_min, latency_max,
                real'(latency_sum) / real'(latency_count), latency_count);
     end
+    $display("response wait: max %0d cycles", response_wait_max);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -191,6 +196,7 @@ module tsb_tb;
     model.reset();
     for (int p = 0; p < 4; p++) begin
       expected[p].delete();
+      expected_taken[p].delete();
       reads_out[p].delete();
     end
     for (int k = 0; k < 64; k++) begin
@@ -259,6 +265,7 @@ module tsb_tb;
     tsb_response e;
     string diff;
     int p;
+    longint wait_cycles;
     p = int'(rt_step_out_beat[3:2]);
     last_progress = cycle;
     count_step_out++;
@@ -268,6 +275,8 @@ module tsb_tb;
       return;
     end
     e = expected[p].pop_front();
+    wait_cycles = cycle - expected_taken[p].pop_front();
+    response_wait_max = wait_cycles > response_wait_max ? wait_cycles : response_wait_max;
     if (model.compare(e, rt_step_out_beat, diff) != 0) begin
       fail($sformatf("response %0d of partition %0d, header %08h:%s", e.index, p, e.beat[31:0], diff));
     end
@@ -280,7 +289,10 @@ module tsb_tb;
     r = model.apply(rt_step_in_beat);
     count_step_in++;
     if (measuring) window_step_in++;
-    if (r != null) expected[r.beat[3:2]].push_back(r);
+    if (r != null) begin
+      expected[r.beat[3:2]].push_back(r);
+      expected_taken[r.beat[3:2]].push_back(cycle);
+    end
   endfunction
 
   function automatic bit offer_read_now();
@@ -579,6 +591,12 @@ module tsb_tb;
     end
     $display("FIGURE operand_latency_cycles %0d", latency_max);
     if (latency_max > 10) fail($sformatf("operand latency %0d cycles without conflicts, more than 10", latency_max));
+
+    // nothing else uses the banks, so every read must take exactly the eight stages of the operand pipeline
+    if (latency_min != OPERAND_PIPELINE_CYCLES || latency_max != OPERAND_PIPELINE_CYCLES) begin
+      fail($sformatf("operand latency %0d to %0d cycles without conflicts, where the pipeline gives %0d", latency_min,
+                     latency_max, OPERAND_PIPELINE_CYCLES));
+    end
   endtask
 
   // reset asserted in mid-traffic, a beat and a read offered through the release
@@ -652,6 +670,14 @@ module tsb_tb;
     power_on_reset();
     init_all(4'b1111);
     wait_drained();
+
+    // spills and fills at the spill slices' full rate while responses are held back
+    out_ready_mode = READY_RANDOM;
+    out_ready_percent = 55;
+    spill_storm(7, 30);
+    wait_quiet();
+    out_ready_mode = READY_ALWAYS;
+
     stim.step_warps = 1;
     stim.percent_push_grow = 80;
     auto_steps = 1'b1;
@@ -749,6 +775,48 @@ module tsb_tb;
     for (int k = 0; k < 12; k++) stim.add_step(part, warp, group, 8'h00, 8'hff);
   endtask
 
+  // writes held in the deferred-write buffers: two lane groups pop and push every lane in every other beat, so
+  // the stack banks stay busy with reads, while the other two push twice and pop twice on one word at a time
+  task automatic buffer_merges(int part, int warp, int rounds);
+    int depth [4][8];
+    for (int g = 0; g < 4; g++) begin
+      stim.add_init(part, warp, g, 8'hff);
+      stim.add_step(part, warp, g, 8'hff, 8'h00);
+      for (int i = 0; i < 8; i++) depth[g][i] = 2;
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < 2; g++) stim.add_step(part, warp, g, 8'hff, 8'h00);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      int group;
+      group = 2 + round % 2;
+      for (int step = 0; step < 4; step++) begin
+        logic [7:0] push_mask;
+        logic [7:0] pop_mask;
+        stim.add_step(part, warp, step % 2, 8'hff, 8'hff);
+        push_mask = 8'h00;
+        pop_mask = 8'h00;
+        for (int i = 0; i < 8; i++) begin
+          bit active;
+          active = rng.chance(80);
+          if (step < 2 && active && depth[group][i] < 7) begin
+            push_mask[i] = 1'b1;
+            depth[group][i]++;
+          end else if (step >= 2 && active && depth[group][i] > 1) begin
+            pop_mask[i] = 1'b1;
+            depth[group][i]--;
+          end
+        end
+        stim.add_step(part, warp, group, push_mask, pop_mask);
+      end
+    end
+
+    // every entry read back
+    for (int k = 0; k < 7; k++) begin
+      for (int g = 0; g < 4; g++) stim.add_step(part, warp, g, 8'h00, 8'hff);
+    end
+  endtask
+
   // t compares with ties, zeros of both signs, NaN and denormals
   task automatic special_compares(int part, int warp, int group);
     logic [31:0] first [8] = '{32'h40a0_0000, 32'h40a0_0000, 32'h0000_0002, 32'h8000_0001,
@@ -828,6 +896,9 @@ module tsb_tb;
       word_collisions(p, 5, 3);
     end
     wait_quiet();
+    buffer_merges(1, 4, 40);
+    buffer_merges(2, 6, 40);
+    wait_quiet();
 
     // the same with gaps between beats and responses held back
     out_ready_mode = READY_RANDOM;
@@ -863,6 +934,87 @@ module tsb_tb;
     cycles(length);
     stop_traffic();
     final_sweep(4'b1111);
+  endtask
+
+  // lane pairs that push without end, so that they spill every fourth beat, or that cycle between a spill and a
+  // fill, in every partition. the spill channels then carry spills of both threads of a spill-bank row among fill
+  // requests, and the spill slices are busy enough for a spill to merge into the pending write of its row.
+  task automatic spill_storm(int warp, int rounds);
+    int depth [4][4][8];
+    bit grow [4][4][8];
+    bit pusher [4][4][8];
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 4; g++) begin
+        stim.add_init(p, warp, g, 8'hff);
+        for (int i = 0; i < 8; i += 2) begin
+          int start;
+          bit push_only;
+          start = rng.range(1, 8);
+          push_only = rng.chance(50);
+          for (int j = 0; j < 2; j++) begin
+            depth[p][g][i + j] = start;
+            grow[p][g][i + j] = 1'b1;
+            pusher[p][g][i + j] = push_only;
+          end
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 4; g++) begin
+        logic [7:0] mask;
+        for (int k = 0; k < 7; k++) begin
+          for (int i = 0; i < 8; i++) mask[i] = k + 1 < depth[p][g][i];
+          stim.add_step(p, warp, g, mask, 8'h00);
+        end
+      end
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int p = 0; p < 4; p++) begin
+          logic [7:0] push_mask;
+          logic [7:0] pop_mask;
+          for (int i = 0; i < 8; i++) begin
+            push_mask[i] = grow[p][g][i];
+            pop_mask[i] = !grow[p][g][i];
+            if (grow[p][g][i] && depth[p][g][i] == 8) begin
+              depth[p][g][i] = 5;
+              grow[p][g][i] = pusher[p][g][i];
+            end else if (grow[p][g][i]) begin
+              depth[p][g][i]++;
+            end else begin
+              depth[p][g][i]--;
+
+              // the pop that empties the stack brings the spilled group back
+              if (depth[p][g][i] == 0) begin
+                depth[p][g][i] = 4;
+                grow[p][g][i] = 1'b1;
+              end
+            end
+          end
+          stim.add_step(p, warp, g, push_mask, pop_mask);
+        end
+      end
+    end
+
+    // every entry and overflow group read back
+    for (int k = 0; k < 13; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int p = 0; p < 4; p++) stim.add_step(p, warp, g, 8'h00, 8'hff);
+      end
+    end
+  endtask
+
+  // in one beat each even lane spills while its odd partner pops into a fill, and then the other way round, so
+  // a fill request of a spill-bank row follows the spill into the same row on the channel
+  task automatic pair_spill_fill(int part, int warp, int group);
+    stim.add_init(part, warp, group, 8'hff);
+    for (int k = 0; k < 7; k++) stim.add_step(part, warp, group, 8'hff, 8'h00);
+    stim.add_step(part, warp, group, 8'haa, 8'h00);
+    for (int k = 0; k < 4; k++) stim.add_step(part, warp, group, 8'h00, 8'haa);
+    stim.add_step(part, warp, group, 8'h55, 8'haa);
+    for (int k = 0; k < 4; k++) stim.add_step(part, warp, group, 8'haa, 8'h55);
+    stim.add_step(part, warp, group, 8'haa, 8'h55);
+    for (int k = 0; k < 10; k++) stim.add_step(part, warp, group, 8'h00, 8'hff);
   endtask
 
   // deep and diverged stacks, spills and fills
@@ -915,6 +1067,9 @@ module tsb_tb;
     wait_quiet();
     out_ready_mode = READY_ALWAYS;
 
+    for (int p = 0; p < 4; p++) pair_spill_fill(p, 7, p);
+    wait_quiet();
+
     // spilling disabled: the four oldest entries are dropped, a full group stays and comes back later
     stim.add_init(0, 5, 1, 8'hff);
     stim.add_init(0, 5, 2, 8'hff);
@@ -925,6 +1080,9 @@ module tsb_tb;
     stim.add_config(CFG_CTRL, 32'h0000_0001);
     for (int k = 0; k < 11; k++) stim.add_step(0, 5, 1, 8'h00, 8'hff);
     for (int k = 0; k < 7; k++) stim.add_step(0, 5, 2, 8'h00, 8'hff);
+    wait_quiet();
+
+    spill_storm(6, 30);
     wait_quiet();
 
     // random deep traffic with spilling switched on and off
@@ -1141,6 +1299,7 @@ module tsb_tb;
     latency_min = 1000;
     latency_sum = 0;
     latency_count = 0;
+    response_wait_max = 0;
     for (int k = 0; k < 64; k++) begin
       tag_busy[k] = 1'b0;
       tag_read[k] = null;
