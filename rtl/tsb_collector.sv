@@ -143,10 +143,14 @@ module tsb_collector
     end
   end
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // bank data lands only in an allocated entry
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !data_valid || entry_valid[data_entry[INDEX_BITS-1:0]]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> !data_valid || entry_valid[data_entry[INDEX_BITS-1:0]]);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits <= 2'(OPR_RSP_CREDITS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> credits <= 2'(OPR_RSP_CREDITS));
 
   for (genvar e = 0; e < COLLECTOR_ENTRIES; e++) begin : g_entry
     logic low_load;

@@ -238,9 +238,13 @@ module tsb_router
       rt_step_in_ready <= port_enable & (count_next != COUNT_BITS'(ENTRIES));
   end
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // one beat leaves at a time, and an arriving beat always finds a free entry
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (step_select & (step_select - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !port_take || entry_free != '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> (step_select & (step_select - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> !port_take || entry_free != '0);
 
   // responses
   tsb_step_merge u_step_merge (

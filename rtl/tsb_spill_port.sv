@@ -180,12 +180,17 @@ module tsb_spill_port
     assign fill_entry_data[e] = data;
   end
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // the fill request limit keeps the fill queue from overflowing
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !fill_valid || !fill_entry_valid[fill_tail]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> !fill_valid || !fill_entry_valid[fill_tail]);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outstanding <= 2'(FILL_OUTSTANDING));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> outstanding <= 2'(FILL_OUTSTANDING));
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits <= 3'(SPILL_CREDITS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> credits <= 3'(SPILL_CREDITS));
 
   assign fill_present[0] = fill_entry_valid[fill_head];
   assign fill_present[1] = fill_entry_valid[!fill_head];

@@ -437,8 +437,11 @@ module tsb_stack_issue (
 
   assign spill_allocate = spill_granted;
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // a spill group is allocated only when the spill port can take it
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !spill_granted || spill_ready);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> !spill_granted || spill_ready);
 
   // fill requests once the lane's reads have issued, never beside a spill allocation
   always_comb begin

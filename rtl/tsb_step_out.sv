@@ -85,10 +85,14 @@ module tsb_step_out
     assign lane_word[l] = overwrite_valid[l] ? overwrite_data[l] : lane_data[l];
   end
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // the winners' t never meets a popped entry on one lane
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (overwrite_valid & lane_valid) == 8'h00);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> (overwrite_valid & lane_valid) == 8'h00);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits <= 2'(STEP_OUT_CREDITS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) -> credits <= 2'(STEP_OUT_CREDITS));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic       allocate_here;

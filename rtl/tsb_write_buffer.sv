@@ -145,16 +145,20 @@ module tsb_write_buffer #(
   assign missing_taken = missing_valid && !(INSERT_FIRST && insert_go);
   assign write_word = missing_taken ? missing_data : insert_data;
 
+  // checks wait four clock edges, which the reset needs to pass the registers from rst_n, since a
+  // simulation may start in any state
   // one entry per word
   for (genvar a = 0; a < ENTRIES; a++) begin : g_unique
     for (genvar b = a + 1; b < ENTRIES; b++) begin : g_pair
       assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) ->
         !(entry_valid[a] && entry_valid[b] && entry_row[a] == entry_row[b]));
     end
   end
 
   // missing halves return only to entries that wait for them
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 4) ->
     !missing_valid || (entry_valid[missing_entry] && entry_missing_busy[missing_entry]));
 
   // entry state
