@@ -1,7 +1,7 @@
 Partition run 15 and its sign-off
 =================================
 
-Run 15 is the partition flow on the RTL of commit edeac7b (the partition's RTL is unchanged since
+Run 15 is the partition flow on the RTL of commit edeac7b (the partition's logic is unchanged since
 4713e38) with the banks of each SRAM column 0.096 um apart. It went through the whole sign-off run
 (``signoff run signoff/tsb_part.toml --record``, four threads).
 
@@ -67,6 +67,10 @@ removed, the same layout went through a second whole run (six threads, the same 
 recorded its figures in ``runs/signoff.csv``::
 
    SIGNOFF PASS tsb_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+After the RTL's assertions were changed to wait out the reset (commit f121ee7, which leaves both
+netlists unchanged), the layout went through a third whole run on eight threads, with the same verdict
+and the same figures.
  The setup slack fell from +56.3 to +38.5 ps
 because the new floorplan placed and routed afresh. The worst path runs from the stack issue's
 ``stage_valid[0]`` to the enable of a clock gate in a stack bank's deferred-write buffer. The timing through the SRAMs rests on their abstract typical view and is
