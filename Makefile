@@ -340,6 +340,7 @@ FORCE:
 
 -include flow/top/top.mk
 include flow/targets.mk
+include flow/flat.mk
 
 # every level to GDS, the whole sign-off run of each level, then the project's own checks
 .PHONY: signoff
@@ -347,4 +348,5 @@ signoff: part-layout top-gds
 	signoff run signoff/tsb_part.toml -j $(NUM_CORES)
 	signoff run signoff/tsb_top.toml -j $(NUM_CORES)
 	$(MAKE) part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets targets-test \
+	  flat-timing flat-timing-test \
 	  PART_SCAN_NETLIST=$(PART_FINAL)/tsb_part.v TOP_SCAN_NETLIST=$(TOP)/final/tsb_top.v

@@ -150,6 +150,116 @@ yet. In scan shift (``constraints/tsb_part_shift.sdc``) every port takes the top
 Second budget set
 -----------------
 
-The second set follows from the first flat run with extracted parasitics, from each port's worst
-slack in each of the four places. That run has not been made, so the table of port slack by place
-is still empty and the first set stands.
+The second set follows from the first flat run with extracted parasitics (top run 3 with partition
+run 14, functional mode at the slow corner). The worst path through each partition pin in each of the
+four places is split at the pin. The partition side is the slack that the partition's constraints leave
+with the first budget, counted from the mean clock arrival at that copy's registers. The top side is
+the rest of the path's slack. Each interface keeps one budget, moved by half of its worst partition
+side less its worst top side over all its pins and places and rounded to 5 ps, so that both sides keep
+the same margin. ``scripts/flat_report.py`` writes the set.
+
+.. list-table:: Second budget set (ps)
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - first
+     - worst partition side
+     - worst top side
+     - second
+     - margin each side
+   * - reset
+     - input
+     - 200
+     - +584.3
+     - -370.0
+     - 675
+     - +105.0
+   * - configuration and scan
+     - output
+     - 285
+     - +262.5
+     - -134.4
+     - 485
+     - +62.5
+   * - operand request
+     - input
+     - 310
+     - +372.7
+     - -320.2
+     - 655
+     - +24.8
+   * - operand request
+     - output
+     - 265
+     - +325.5
+     - -57.6
+     - 455
+     - +132.4
+   * - operand return
+     - input
+     - 155
+     - +501.6
+     - -112.0
+     - 460
+     - +193.0
+   * - operand return
+     - output
+     - 110
+     - +452.8
+     - -401.0
+     - 535
+     - +24.0
+   * - spill and fill
+     - input
+     - 145
+     - +441.1
+     - -393.2
+     - 560
+     - +21.8
+   * - spill and fill
+     - output
+     - 110
+     - +345.5
+     - -234.5
+     - 400
+     - +55.5
+   * - step in
+     - input
+     - 300
+     - +276.5
+     - -316.6
+     - 595
+     - -21.6
+   * - step in
+     - output
+     - 225
+     - +356.4
+     - -32.8
+     - 420
+     - +161.4
+   * - step out
+     - input
+     - 300
+     - +373.5
+     - -120.7
+     - 545
+     - +124.3
+   * - step out
+     - output
+     - 285
+     - +181.5
+     - -153.3
+     - 450
+     - +11.7
+
+Scan inputs keep 330 ps, the hold side stays at 0 ps, and shift mode keeps 3 ns. Every top side is
+negative, because the first set gave the top's wires far less than the top's repeaters, hold buffers
+and merge logic take, while every partition register sits next to its pin. The step-in inputs cannot
+be balanced with one budget: their worst partition side (``u_part3/step_in_beat[22]``) and worst top
+side (``u_part0/step_in_beat[60]``) lie on different pins, whose own flat slack is at least +97 ps.
+
+The second set is not yet written into ``constraints/tsb_part.sdc``. The routed partition of run 15
+and top run 4 were closed against the first set, and flat timing of those layouts closes in every
+place (``runs/flat_timing_first.rst``). Writing the second set in means a new partition layout and
+top run, and the step-in group needs a budget per bit or a margin taken from the top side.
