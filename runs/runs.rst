@@ -554,3 +554,12 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 106,495
+   * - 4
+     - 54,344
+     - sign-off (SIGNOFF PASS)
+     - +12.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 106,495

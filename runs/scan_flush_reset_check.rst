@@ -143,12 +143,30 @@ stands. The run counts as proof only if the outputs start unknown.
 of the 19 cycles and each partition's ``step_out_valid`` in 13. In the lone partition ``step_out_valid``
 is unknown in 15.
 
+Routed netlists
+---------------
+
+The flush was repeated on the final netlists of partition run 15 and top run 4 (``make part-scan-flush
+top-scan-flush`` with ``PART_SCAN_NETLIST`` and ``TOP_SCAN_NETLIST`` set to them, as ``make signoff`` does).
+The routed partition passed on its four chains of 3,303, 3,303, 3,303 and 3,304 flip-flops. The routed top
+passed on its four chains of 16,764 to 16,768 flip-flops, each running through the top's segment of 3,552
+flip-flops and a lockup latch, then through ``u_part0`` to ``u_part3``, 67,060 flip-flops in all, with 0
+mismatches and 0 unknown bits::
+
+   chain   length  latches  inverters  inversions  measured  polarity  compared  mismatches  unknown result
+   0        16764        5         88       16852     16764      true        84           0        0 pass
+   1        16764        5        248       17012     16764      true        84           0        0 pass
+   2        16764        5         88       16852     16764      true        84           0        0 pass
+   3        16768        5         16       16784     16768      true        80           0        0 pass
+
+After the RTL's assertions were changed to wait out the reset (commit f121ee7), the reset check
+passed again at both levels and still failed on its planted fault.
+
 Not checked
 -----------
 
 The simulations have no delays, so the flush shows the order and polarity of the chains but not shift
-timing, hold on the hops or the lockup latches' margin, which belong to timing in the shift mode. The
-routed partition and the top with its segments have not been flushed. The reset check runs the RTL with
+timing, hold on the hops or the lockup latches' margin, which belong to timing in the shift mode. The reset check runs the RTL with
 idle inputs, so an unknown register whose value is masked until traffic arrives stays hidden. With the
 reset of the step output's credit counter removed instead of the head pointer's, the outputs stayed
 known and the bench's own check passed. The run still failed, but only on the RTL's assertion on that

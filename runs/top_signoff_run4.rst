@@ -90,4 +90,18 @@ failure from random starts (Verilator with ``+verilator+rand+reset+2``). The par
 gate-level simulation had passed, because there all four partitions run as netlists, which hold no
 assertions. Commit f121ee7 lets every assertion hold from the fifth clock edge on; the twelve tests
 then passed from three random starts each, and synthesis of the changed RTL gives byte-identical
-netlists at both levels, so the layout stands. The whole run is to be repeated on it.
+netlists at both levels, so the layout stands.
+
+Second whole run
+----------------
+
+The partition passed its whole run again on the RTL of commit f121ee7, and the top's whole run was
+then repeated on the same layout, with the same figures::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  levels       build/signoff/tsb_part/report.json says PASS
+   SIGNOFF PASS tsb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``. The layout targets that sign-off does not measure
+(``make targets``) pass on both levels with these reports: block SLVT share 3.9%, IR drop of both
+levels together 1.50% on VDD and 1.89% on VSS against 3%.
