@@ -71,10 +71,11 @@ recorded its figures in ``runs/signoff.csv``::
 After the RTL's assertions were changed to wait out the reset (commit f121ee7, which leaves both
 netlists unchanged), the layout went through a third whole run on eight threads, with the same verdict
 and the same figures.
- The setup slack fell from +56.3 to +38.5 ps
-because the new floorplan placed and routed afresh. The worst path runs from the stack issue's
-``stage_valid[0]`` to the enable of a clock gate in a stack bank's deferred-write buffer. The timing through the SRAMs rests on their abstract typical view and is
-an estimate.
 
-Not checked here: antenna rules (the kit has none), and the partition in its four placed contexts,
-which only the flat timing run reads.
+The setup slack fell from +56.3 to +38.5 ps because the new floorplan placed and routed afresh. The
+worst path runs from the stack issue's ``stage_valid[0]`` to the enable of a clock gate in a stack
+bank's deferred-write buffer. The timing through the SRAMs rests on their abstract typical view and
+is an estimate.
+
+Not checked here: antenna rules (the kit has none). The partition in its four placed contexts is
+timed by the flat timing run (``flat_timing_first.rst``), where it closes in every place.
