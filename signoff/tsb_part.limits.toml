@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# partition outline fixed at RTL freeze: 123.84 x 185.76 um, a 2:3 rectangle at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23005

@@ -72,3 +72,9 @@ min = 450
 [[goal]]
 figure = "bench_operand_latency_cycles"
 max = 10
+
+# die outline fixed at RTL freeze: two partition outlines of 123.84 x 185.76 um with a 10.08 um
+# channel between the columns, a 90.72 um central channel and the margins, 267.84 x 472.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 126555
