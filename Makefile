@@ -151,7 +151,7 @@ top-function:
 PART_SHIFT_SDC := constraints/tsb_part_shift.sdc
 PART_STAGE = SHIFT_SDC_FILE=$(PART_SHIFT_SDC)
 $(PART)/keys/cts.key: $(PART)/place.odb constraints/tsb_part.sdc $(PART_SHIFT_SDC) $(LAYOUT_COMMON) \
-  flow/part/scenes.tcl flow/part/cts.tcl FORCE
+  flow/part/scenes.tcl flow/part/cts.tcl flow/scan_reorder.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(PART)/cts.odb: $(PART)/keys/cts.key
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -215,10 +215,14 @@ $(PART_FINAL)/tsb_part.gds: $(PART)/keys/gds.key
 	  || { tail -20 $(PART)/logs/gds.log; exit 1; }
 	cat $(PART)/logs/gds.log
 
-# hand-off views: the abstract with the m6 bands and straps open, and one timing view per corner, each
-# written in a session of its own with only that corner's libraries
+# hand-off views: the abstract with the m6 bands and straps open, and one timing view per corner and mode,
+# each written in a session of its own with only that corner's libraries
 view_libs = $(if $(filter ss,$(1)),$(SLOW_LIB_FILES),$(if $(filter ff,$(1)),$(FAST_LIB_FILES),$(call cell_libs,TT)))
-VIEW_SCRIPTS := flow/part/abstract.tcl flow/part/timing_model.tcl constraints/tsb_part.sdc $(LAYOUT_COMMON)
+VIEW_SCRIPTS := flow/part/abstract.tcl flow/part/timing_model.tcl flow/part/scan_arcs.py constraints/tsb_part.sdc \
+  $(PART_SHIFT_SDC) $(LAYOUT_COMMON)
+VIEW_CORNERS := ss tt ff
+view_corner = $(word 1,$(subst _, ,$(1)))
+view_mode = $(word 2,$(subst _, ,$(1)))
 
 # early views from the clock tree, so that the top can go ahead before the partition is routed. They
 # stand in the views folder only until the routed views are there.
@@ -228,11 +232,12 @@ $(PART)/early_views/early.txt: $(PART)/keys/early_views.key
 	@mkdir -p $(@D) $(PART)/logs $(PART)/views
 	VIEW_DB=$(PART)/cts.odb VIEW_LEF=$(@D)/tsb_part.lef $(LAYOUT) flow/part/abstract.tcl \
 	  > $(PART)/logs/early_abstract.log 2>&1 || { tail -20 $(PART)/logs/early_abstract.log; exit 1; }
-	VIEW_DB=$(PART)/cts.odb VIEW_LIB=$(@D)/tsb_part_ss.lib VIEW_LIB_FILES="$(call view_libs,ss)" \
-	  $(LAYOUT) flow/part/timing_model.tcl > $(PART)/logs/early_timing_model.log 2>&1 \
+	$(PART_STAGE) VIEW_MODE=shift VIEW_DB=$(PART)/cts.odb VIEW_LIB=$(@D)/tsb_part_ss_shift.lib \
+	  VIEW_LIB_FILES="$(call view_libs,ss)" $(LAYOUT) flow/part/timing_model.tcl > $(PART)/logs/early_timing_model.log 2>&1 \
 	  || { tail -20 $(PART)/logs/early_timing_model.log; exit 1; }
+	flow/part/scan_arcs.py $(@D)/tsb_part_ss_shift.lib $(@D)/tsb_part_ss.lib >> $(PART)/logs/early_timing_model.log
 	if [ ! -f $(PART)/views/tsb_part_ff.lib ]; then cp $(@D)/tsb_part.lef $(@D)/tsb_part_ss.lib $(PART)/views/; fi
-	grep -h -E '^(abstract|timing_model):' $(PART)/logs/early_abstract.log $(PART)/logs/early_timing_model.log | tee $@
+	grep -h -E '^(abstract|timing_model|scan_arcs):' $(PART)/logs/early_abstract.log $(PART)/logs/early_timing_model.log | tee $@
 
 # views of the routed partition, which replace the early ones
 $(PART)/keys/views.key: $(PART_FINAL)/tsb_part.odb $(PART_FINAL)/tsb_part.spef $(VIEW_SCRIPTS) FORCE
@@ -242,13 +247,24 @@ $(PART)/views/tsb_part.lef: $(PART)/keys/views.key
 	VIEW_DB=$(PART_FINAL)/tsb_part.odb VIEW_LEF=$@ $(LAYOUT) flow/part/abstract.tcl > $(PART)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(PART)/logs/abstract.log; exit 1; }
 	grep '^abstract:' $(PART)/logs/abstract.log
-$(PART)/views/tsb_part_%.lib: $(PART)/keys/views.key
+MODE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,$(PART)/views/tsb_part_$(corner)_$(mode).lib))
+$(MODE_VIEWS): $(PART)/views/tsb_part_%.lib: $(PART)/keys/views.key
 	@mkdir -p $(@D)
-	VIEW_DB=$(PART_FINAL)/tsb_part.odb VIEW_SPEF=$(PART_FINAL)/tsb_part.spef VIEW_LIB=$@ VIEW_LIB_FILES="$(call view_libs,$*)" \
+	$(PART_STAGE) VIEW_MODE=$(call view_mode,$*) VIEW_DB=$(PART_FINAL)/tsb_part.odb VIEW_SPEF=$(PART_FINAL)/tsb_part.spef \
+	  VIEW_LIB=$@ VIEW_LIB_FILES="$(call view_libs,$(call view_corner,$*))" \
 	  $(LAYOUT) flow/part/timing_model.tcl > $(PART)/logs/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(PART)/logs/timing_model_$*.log; exit 1; }
 	grep '^timing_model:' $(PART)/logs/timing_model_$*.log
-PART_VIEWS := $(addprefix $(PART)/views/,tsb_part.lef tsb_part_ss.lib tsb_part_tt.lib tsb_part_ff.lib)
+
+# the view that the top reads in both modes: the shift view, whose scan_in checks hold only with scan_en at 1
+CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(PART)/views/tsb_part_$(corner).lib)
+$(CORNER_VIEWS): $(PART)/views/tsb_part_%.lib: $(PART)/views/tsb_part_%_shift.lib
+	flow/part/scan_arcs.py $< $@
+
+# the slow view that the top's flow closes against, with the partition's ports moved to their budgets
+$(PART)/views/tsb_part_ss_budget.lib: $(PART)/views/tsb_part_ss.lib constraints/tsb_part.sdc flow/part/budget_view.py
+	flow/part/budget_view.py $< constraints/tsb_part.sdc $@
+PART_VIEWS := $(PART)/views/tsb_part.lef $(MODE_VIEWS) $(CORNER_VIEWS) $(PART)/views/tsb_part_ss_budget.lib
 
 # routed layout picture
 $(PART)/keys/route_image.key: $(PART_FINAL)/tsb_part.def scripts/layout_image.tcl FORCE
@@ -282,8 +298,9 @@ $(PART)/scan_flush_faults.txt: $(PART_SCAN_NETLIST) $(SCAN_FLUSH) tests/cases/sc
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep '^scan_faults:' $@.log > $@
 
-# the top's false paths on the scan links rest on this: every load of a partition scan input is a scan
-# data pin enabled by scan_en, and the same check must fail on a netlist with a planted leak
+# the partition view's scan_in checks hold only with scan_en at 1, and the functional view has none. Both rest
+# on this: every load of a partition scan input is a scan data pin enabled by scan_en, and the same check
+# must fail on a netlist with a planted leak
 SCAN_LINK_NETLIST ?= $(PART_FINAL)/tsb_part.v
 $(PART)/scan_link_proof.txt: $(SCAN_LINK_NETLIST) scripts/scan_link_proof.py
 	scripts/scan_link_proof.py $(SCAN_LINK_NETLIST) tsb_part | tee $@.log
@@ -341,6 +358,7 @@ FORCE:
 -include flow/top/top.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/cells.mk
 
 # every level to GDS, the whole sign-off run of each level, then the project's own checks
 .PHONY: signoff

@@ -44,12 +44,7 @@ set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan links in functional mode
-# the partition views keep their scan_in setup and scan_out arcs without a scan_en condition, so the
-# links between partitions are cut here. Each load of a partition's scan_in is a scan data pin
-# enabled by scan_en (shown on the routed partition netlist by the scan link proof in the Makefile),
-# and scan_en is 0 in this mode.
-set_false_path -through [get_pins {u_part*/scan_in[*]}]
-# scan_out is read by the tester only while scan_en is 1 (the interface reference, Top ports), and that
-# mode times it against its own 3 ns budget
+# scan_out is read by the tester only while scan_en is 1 (the interface reference, Top ports). The last
+# lockup latch of each chain still follows its flip-flop in this mode, so the port is cut here and timed in
+# shift mode against its own 3 ns budget.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -6,8 +6,7 @@ one, so the time between a partition register and its pin is short and the rest 
 to the wire in the top. The budgets below are that wire's share, written into the partition's one
 constraint set (``constraints/tsb_part.sdc``) as input and output delays. They count from the mean
 clock arrival at the partition's registers (``at_mean_arrival``), so they hold before and after the
-clock tree. The hold side is left at 0 ps, which makes the partition hold its own inputs and outputs
-whatever the top's wires give.
+clock tree. Which side fixes hold across the boundary is given under Hold across the boundary below.
 
 First budget set
 ----------------
@@ -253,13 +252,43 @@ the same margin. ``scripts/flat_report.py`` writes the set.
      - 450
      - +11.7
 
-Scan inputs keep 330 ps, the hold side stays at 0 ps, and shift mode keeps 3 ns. Every top side is
-negative, because the first set gave the top's wires far less than the top's repeaters, hold buffers
-and merge logic take, while every partition register sits next to its pin. The step-in inputs cannot
-be balanced with one budget: their worst partition side (``u_part3/step_in_beat[22]``) and worst top
-side (``u_part0/step_in_beat[60]``) lie on different pins, whose own flat slack is at least +97 ps.
+Scan inputs keep 330 ps and shift mode keeps 3 ns. The scan outputs keep the first set's 285 ps as
+well. In functional mode each follows a lockup latch that opens on the falling edge, which leaves them
+about 300 ps of the cycle, and they are read only in shift mode. Every top side is negative, because the
+first set gave the top's wires far less than the top's repeaters, hold buffers and merge logic take, while
+every partition register sits next to its pin.
 
-The second set is not yet written into ``constraints/tsb_part.sdc``. The routed partition of run 15
-and top run 4 were closed against the first set, and flat timing of those layouts closes in every
-place (``runs/flat_timing_first.rst``). Writing the second set in means a new partition layout and
-top run, and the step-in group needs a budget per bit or a margin taken from the top side.
+The step-in inputs could not be balanced with one budget: their worst partition side
+(``u_part3/step_in_beat[22]``) and worst top side (``u_part0/step_in_beat[60]``) lie on different pins.
+The top side was the cause. On top run 4 the path from the router's ``step_in_beat[60]`` register to
+``u_part0`` took 558 ps from the register's clock pin, in seven stages of BUFx2 and BUFx3 cells that the
+repair had sized for slew alone, because the partition's view gave that pin 142 ps of slack. The top's
+flow therefore closes its side of every port against the budget, as described below, and the set holds
+with one budget per interface.
+
+Set in force
+------------
+
+The second set is written into ``constraints/tsb_part.sdc`` and into the partition's sign-off limits. The
+partition is closed against it alone. The top's flow closes against it through a budget view of the
+partition (``flow/part/budget_view.py``): the slow view with every input's setup check and every output's
+clock to output moved so that the entry for the sharpest slews and the smallest load is what the budget
+leaves. An input must reach its pin the budget after the mean clock arrival at that copy's registers, and
+an output leaves its pin the period, less 30 ps of uncertainty and its budget, after that arrival. Hold
+checks, the clock tree arcs and the scan ports keep the values of the partition's own view. Sign-off and
+flat timing read the partition's own views, so they judge the composed paths, in which both sides keep
+their margins.
+
+Hold across the boundary
+------------------------
+
+The top fixes the hold of every path across the boundary, in both directions, against the hold checks of
+the partition's timing view at the fast corner. The partition adds no hold buffer for the top:
+
+* Its inputs take a minimum delay of 20 ps after the mean clock arrival at its registers. The top's
+  registers are clocked within 15 ps of the partitions' (Floorplan, Clock tree), and its fastest boundary
+  path, a register's clock to output at FF and one repeater, takes more than 35 ps.
+* Its outputs take a minimum delay of 0 ps, which every register's clock to output meets.
+
+In shift mode every port takes 0 ps. The scan links between partitions leave each lockup latch half a
+cycle before the next partition's first flip-flop takes the bit, so they meet hold at either level.

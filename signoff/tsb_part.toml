@@ -46,53 +46,64 @@ module = "tsb_commit"
 text = ["if (write_step) begin"]
 reason = "only the commit inserts into the closest-hit buffers, and it inserts nothing between its t read and the write state. The t read is granted only in a cycle whose previous cycle left no buffer with two or more entries of which one could be served, and a missing-half read keeps its entry busy for two cycles, so each buffer then held at most two entries, and the item before may have added a third. Every buffer therefore has one of its four entries free in the write state, so write_step is always high there."
 
-# port budgets of the first budget set (Port budgets, first set)
+# port budgets of the second budget set (Port budgets, Second budget set), with the earliest input change
+# that the top guarantees
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.145]
-output_ns = [0.0, 0.110]
+input_ns = [0.020, 0.330]
+output_ns = [0.0, 0.285]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "opr_rsp_credit"
+name = "spill_credit"
 modes = ["func"]
-input_ns = [0.0, 0.155]
+input_ns = [0.020, 0.560]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.020, 0.560]
+
+[[timing.port]]
+name = "opr_rsp_*"
+modes = ["func"]
+input_ns = [0.020, 0.460]
+output_ns = [0.0, 0.535]
 
 [[timing.port]]
 name = "opr_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.310]
-output_ns = [0.0, 0.265]
+input_ns = [0.020, 0.655]
+output_ns = [0.0, 0.455]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.020, 0.675]
 
 [[timing.port]]
-name = "scan_*"
+name = "spill_*"
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.285]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "cfg_ack"
 modes = ["func"]
-output_ns = [0.0, 0.285]
+output_ns = [0.0, 0.485]
 
 [[timing.port]]
 name = "step_out_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.285]
+input_ns = [0.020, 0.545]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "step_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.225]
+input_ns = [0.020, 0.595]
+output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "*"

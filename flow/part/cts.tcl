@@ -138,6 +138,10 @@ foreach sram $srams {
   incr index
 }
 global_connect
+
+# scan chains regrouped by clock leaf, ahead of the hold repair
+source $flow/scan_reorder.tcl
+reorder_scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 detailed_placement
 check_placement
 

@@ -8,10 +8,12 @@ foreach lib [concat $::env(VIEW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 }
 read_db $::env(VIEW_DB)
 
-# the functional constraints without the driving cell, which the model would count into every arc
+# the constraints of the view's mode without the driving cell, which the model would count into every arc
+set mode $::env(VIEW_MODE)
+set mode_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
 set view_sdc $results/view_constraints/[file rootname [file tail $::env(VIEW_LIB)]].sdc
 file mkdir [file dirname $view_sdc]
-set input [open $::env(SDC_FILE)]
+set input [open $mode_sdc]
 set output [open $view_sdc w]
 set dropped 0
 while {[gets $input line] >= 0} {
@@ -24,7 +26,7 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 if {!$dropped} {
-  error "timing_model: $::env(SDC_FILE) has no set_driving_cell line to leave out"
+  error "timing_model: $mode_sdc has no set_driving_cell line to leave out"
 }
 
 # routed views take the extracted wires, the clock tree's views the estimate from the placement. The
@@ -40,6 +42,32 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 read_constraints $view_sdc
+
+# Functional mode holds scan_en at 0, so the chain heads' scan data is never taken. The flip-flop's scan
+# data check keeps a default arc that this does not remove, so the check is disabled on every load of a
+# scan input, and the functional view has no scan_in arc.
+if {$mode eq "func"} {
+  set heads 0
+  set nets [get_nets -of_objects [get_ports {scan_in[*]}]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        set_disable_timing -from CLK -to SI $cell
+        incr heads
+      } elseif {[regexp {^(BUF|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        error "timing_model: [get_full_name $pin] behind a scan input is neither a buffer nor a scan data pin"
+      }
+    }
+  }
+  if {!$heads} {
+    error "timing_model: no scan_in port with a scan data pin to leave out of the functional view"
+  }
+  puts "timing_model: scan data checks of $heads chain heads left out"
+}
 
 puts [format "timing_model: %s setup WNS %.1f ps, hold WNS %.1f ps" [file tail $::env(VIEW_LIB)] \
   [worst_slack -max] [worst_slack -min]]

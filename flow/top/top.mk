@@ -49,8 +49,10 @@ $(TOP)/scan.odb: $(TOP)/keys/scan.key
 	grep -E '^(scan|timing):' $(@D)/logs/scan.log
 $(TOP)/scan.def $(TOP)/scan.v: $(TOP)/scan.odb
 
-# timing views of the partition, one for each corner, once the partition flow has written them
-PART_LIB_SLOW ?= $(wildcard $(PART)/views/tsb_part_ss.lib)
+# timing views of the partition, one for each corner, once the partition flow has written them. At the
+# slow corner the flow reads the view with the ports moved to their budgets, so that the top closes its
+# side of each interface against the one budget set.
+PART_LIB_SLOW ?= $(wildcard $(PART)/views/tsb_part_ss_budget.lib)
 PART_LIB_FAST ?= $(wildcard $(PART)/views/tsb_part_ff.lib)
 TOP_SHIFT_SDC := constraints/tsb_top_shift.sdc
 TOP_STAGE = SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) PART_LIB_SLOW="$(PART_LIB_SLOW)" PART_LIB_FAST="$(PART_LIB_FAST)"
@@ -58,7 +60,7 @@ TOP_MODES := constraints/tsb_top.sdc $(TOP_SHIFT_SDC) flow/top/scenes.tcl
 
 # clock tree of the top's registers and the spill banks against the partitions' insertion delay, then
 # setup and hold repair at the slow corner
-$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/cts.tcl FORCE
+$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/cts.tcl flow/scan_reorder.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/cts.odb: $(TOP)/keys/cts.key
 	@mkdir -p $(@D)/logs

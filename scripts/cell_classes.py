@@ -1,0 +1,612 @@
+#!/usr/bin/env python3
+# usage: cell_classes.py --top MODULE --synth SYNTH.v --lef LEF... [--partition MASTER] --netlist [LABEL=]NETLIST...
+# with the routed netlist last
+import argparse
+import collections
+import re
+import sys
+import time
+
+TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/"
+                   r"|(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},;.:=#]|.)", re.S)
+IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+NUMBER = re.compile(r"\d+$")
+CONSTANT = re.compile(r"(\d*)'[sS]?[bBoOdDhH]")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "tri", "supply0", "supply1"}
+
+# buffers and delay cells, which a chain of hold buffers is traced through
+DELAY_CELL = re.compile(r"^(BUF|HB)")
+SCAN_FLOP = re.compile(r"^SDF")
+DFF = re.compile(r"^DFF")
+
+# names that the flow scripts and the repair commands give the cells they add
+ADDED = [
+    ("clock_tree", re.compile(r"clkbuf_")),
+    ("clock_sram", re.compile(r"(sram|bank)_clock_buffer_\d+$")),
+    ("clock_balance", re.compile(r"clock_balance_")),
+    ("hold", re.compile(r"hold\d+$")),
+    ("repair_rebuffer", re.compile(r"rebuffer\d+$")),
+    ("repair_load_slew", re.compile(r"load_slew\d+$")),
+    ("repair_wire", re.compile(r"wire\d+$")),
+    ("repair_remap", re.compile(r"remap\d+$")),
+    ("port_buffer", re.compile(r"port_buffer\d+$")),
+    ("lockup", re.compile(r"scan_lockup_(top_)?\d+$")),
+]
+LOCKUP = dict(ADDED)["lockup"]
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def net_name(token):
+    # \abc and abc are one identifier
+    if token.startswith("\\") and IDENTIFIER.match(token[1:]):
+        return token[1:]
+    return token
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        master = None
+        pin = None
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                master = {"class": None, "pins": {}}
+                masters[words[1]] = master
+                pin = None
+            elif master is None:
+                continue
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = re.sub(r"\[\d+\]$", "", words[1])
+            elif words[0] == "CLASS" and pin is None and master["class"] is None:
+                master["class"] = " ".join(word for word in words[1:] if word != ";")
+            elif words[0] == "DIRECTION" and pin is not None:
+                master["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if not masters:
+        fail("no cell found in the LEF files")
+    return masters
+
+
+class Netlist:
+    def __init__(self, path, top, label):
+        self.path = path
+        self.label = label
+        self.ports = {}
+        self.widths = {}
+        self.instances = {}
+        self.aliases = []
+        self.read(top)
+
+    def read(self, top):
+        try:
+            text = open(self.path).read()
+        except OSError as error:
+            fail(f"cannot read {self.path}: {error.strerror}")
+        self.text = text
+        self.tokens = [token for token in TOKEN.findall(text) if token]
+        self.position = 0
+        found = False
+        while self.position < len(self.tokens):
+            if self.take() != "module":
+                self.position -= 1
+                self.unparsed("a module")
+            name = net_name(self.take())
+            if name == top:
+                self.module()
+                found = True
+            else:
+                while self.take() != "endmodule":
+                    pass
+        if not found:
+            fail(f"{self.path}: no module {top}")
+        del self.tokens, self.text
+
+    def take(self):
+        if self.position >= len(self.tokens):
+            fail(f"{self.path}: ends inside a statement")
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def expect(self, wanted):
+        token = self.take()
+        if token != wanted:
+            self.position -= 1
+            self.unparsed(f"'{wanted}'")
+
+    def unparsed(self, wanted):
+        # the line is found again only here, to keep the common path fast
+        count = 0
+        line = 1
+        for match in TOKEN.finditer(self.text):
+            if match.group(1):
+                if count == self.position:
+                    line = self.text.count("\n", 0, match.start()) + 1
+                    break
+                count += 1
+        text = self.text.splitlines()[line - 1].strip() if self.text else ""
+        fail(f"{self.path}:{line}: unparsed line, {wanted} expected: {text[:100]}")
+
+    def name(self):
+        token = self.take()
+        if not (token.startswith("\\") or IDENTIFIER.match(token)) or token in KEYWORDS:
+            self.position -= 1
+            self.unparsed("a name")
+        return token
+
+    def number(self):
+        token = self.take()
+        if not NUMBER.match(token):
+            self.position -= 1
+            self.unparsed("a number")
+        return int(token)
+
+    def range(self):
+        if self.tokens[self.position] != "[":
+            return None
+        self.take()
+        msb = self.number()
+        self.expect(":")
+        lsb = self.number()
+        self.expect("]")
+        return msb, lsb
+
+    def module(self):
+        self.expect("(")
+        header = []
+        if self.tokens[self.position] != ")":
+            header.append(net_name(self.name()))
+            while self.take() == ",":
+                header.append(net_name(self.name()))
+            self.position -= 1
+        self.expect(")")
+        self.expect(";")
+        while True:
+            token = self.take()
+            if token == "endmodule":
+                break
+            if token in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+                self.declaration(token)
+            elif token == "assign":
+                left = self.reference()
+                self.expect("=")
+                right = self.reference()
+                self.expect(";")
+                if len(left) != len(right):
+                    self.position -= 1
+                    self.unparsed("an assignment of equal widths")
+                self.aliases.extend(zip(left, right))
+            elif token.startswith("\\") or (IDENTIFIER.match(token) and token not in KEYWORDS):
+                self.instance(token)
+            else:
+                self.position -= 1
+                self.unparsed("a declaration or an instance")
+        for port in header:
+            if port not in self.ports:
+                fail(f"{self.path}: port {port} has no direction")
+
+    def declaration(self, kind):
+        if self.tokens[self.position] in ("wire", "reg"):
+            self.take()
+        bounds = self.range()
+        while True:
+            name = net_name(self.name())
+            if bounds:
+                self.widths[name] = bounds
+            if kind in ("input", "output", "inout"):
+                self.ports[name] = kind
+            if self.take() != ",":
+                break
+        self.position -= 1
+        self.expect(";")
+
+    def bits(self, name, bounds):
+        msb, lsb = bounds
+        step = -1 if msb >= lsb else 1
+        return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+    def reference(self):
+        token = self.take()
+        if token == "{":
+            bits = self.reference()
+            while self.take() == ",":
+                bits += self.reference()
+            self.position -= 1
+            self.expect("}")
+            return bits
+        constant = CONSTANT.match(token)
+        if constant:
+            return [f"'{token}"] * int(constant.group(1) or 1)
+        self.position -= 1
+        name = net_name(self.name())
+        if self.tokens[self.position] == "[":
+            self.take()
+            msb = self.number()
+            if self.tokens[self.position] == ":":
+                self.take()
+                lsb = self.number()
+                self.expect("]")
+                return self.bits(name, (msb, lsb))
+            self.expect("]")
+            return [f"{name}[{msb}]"]
+        if name in self.widths:
+            return self.bits(name, self.widths[name])
+        return [name]
+
+    def instance(self, master):
+        name = plain(self.name())
+        self.expect("(")
+        pins = {}
+        if self.tokens[self.position] != ")":
+            while True:
+                self.expect(".")
+                pin = self.name()
+                self.expect("(")
+                if self.tokens[self.position] == ")":
+                    bits = []
+                else:
+                    bits = self.reference()
+                self.expect(")")
+                pins[plain(pin)] = bits
+                if self.take() != ",":
+                    break
+            self.position -= 1
+        self.expect(")")
+        self.expect(";")
+        if name in self.instances:
+            fail(f"{self.path}: instance {name} is declared twice")
+        self.instances[name] = (master, pins)
+
+
+# drivers and loads of every net of one netlist
+class Level:
+    def __init__(self, netlist, lefs, partitions):
+        self.netlist = netlist
+        self.lefs = lefs
+        self.partitions = partitions
+        parent = {}
+
+        def root(bit):
+            while parent.get(bit, bit) != bit:
+                bit = parent[bit]
+            return bit
+
+        for left, right in netlist.aliases:
+            parent[root(left)] = root(right)
+        self.root = root if parent else (lambda bit: bit)
+
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for port, direction in netlist.ports.items():
+            bits = netlist.bits(port, netlist.widths[port]) if port in netlist.widths else [port]
+            for bit in bits:
+                if direction == "input":
+                    self.drive(self.root(bit), (None, bit))
+                else:
+                    self.loads[self.root(bit)].append((None, bit))
+        self.inputs = {}
+        self.outputs = {}
+        for name, (master, pins) in netlist.instances.items():
+            inputs = []
+            outputs = []
+            for pin, bits in pins.items():
+                direction = self.direction(master, pin)
+                for index, bit in enumerate(bits):
+                    if bit.startswith("'"):
+                        continue
+                    bit = self.root(bit)
+                    label = f"{pin}[{len(bits) - 1 - index}]" if len(bits) > 1 else pin
+                    if direction == "OUTPUT":
+                        self.drive(bit, (name, label))
+                        outputs.append(bit)
+                    else:
+                        self.loads[bit].append((name, label))
+                        inputs.append(bit)
+            self.inputs[name] = inputs
+            self.outputs[name] = outputs
+
+    def drive(self, bit, source):
+        if bit in self.driver:
+            fail(f"{self.netlist.path}: net {bit} is driven by {self.show(self.driver[bit])} and {self.show(source)}")
+        self.driver[bit] = source
+
+    def direction(self, master, pin):
+        cell = self.lefs.get(master)
+        if cell is None:
+            fail(f"{self.netlist.path}: master {master} is in no LEF file")
+        direction = cell["pins"].get(pin)
+        if direction is None:
+            fail(f"{self.netlist.path}: pin {pin} of {master} has no direction in the LEF files")
+        return direction
+
+    def show(self, end):
+        name, pin = end
+        return f"port {pin}" if name is None else f"{name}/{pin}"
+
+    def delay_cell(self, name):
+        return bool(DELAY_CELL.match(self.netlist.instances[name][0]))
+
+    def partition_pin(self, end):
+        return end[0] is not None and self.netlist.instances[end[0]][0] in self.partitions
+
+    # driver of a chain, backward through buffers and delay cells
+    def start(self, name):
+        seen = set()
+        while name not in seen:
+            seen.add(name)
+            if len(self.inputs[name]) != 1:
+                return None
+            source = self.driver.get(self.inputs[name][0])
+            if source is None or source[0] is None or not self.delay_cell(source[0]):
+                return source
+            name = source[0]
+        return None
+
+    # load pins and ports at the ends of a chain, forward through buffers and delay cells
+    def ends(self, name):
+        found = []
+        queue = list(self.outputs[name])
+        seen = set(queue)
+        while queue:
+            for load in self.loads.get(queue.pop(), ()):
+                if load[0] is not None and self.delay_cell(load[0]):
+                    for bit in self.outputs[load[0]]:
+                        if bit not in seen:
+                            seen.add(bit)
+                            queue.append(bit)
+                else:
+                    found.append(load)
+        return found
+
+    def scan_end(self, end):
+        name, pin = end
+        if name is None:
+            return pin.startswith("scan_out[")
+        if self.partition_pin(end):
+            return pin.startswith("scan_in[")
+        return pin == "SI" or (pin == "D" and bool(LOCKUP.match(name)))
+
+    def hold_class(self, name):
+        start = self.start(name)
+        ends = self.ends(name)
+        if start is None:
+            return None, "is a hold buffer on an undriven net"
+        if not ends:
+            return None, "is a hold buffer that drives nothing"
+        touched = [start] + ends
+        at_port = any(end[0] is None for end in touched)
+        at_partition = any(self.partition_pin(end) for end in touched)
+        if all(self.scan_end(end) for end in ends):
+            return ("hold_scan_boundary" if at_port or at_partition else "hold_scan"), None
+        if at_port and at_partition:
+            return "hold_partition_port", None
+        if at_partition:
+            return "hold_partition", None
+        if at_port:
+            return "hold_port", None
+        return "hold_inside", None
+
+
+def standard(lefs, master, path):
+    cell = lefs.get(master)
+    if cell is None:
+        fail(f"{path}: master {master} is in no LEF file")
+    return (cell["class"] or "").split()[0:1] == ["CORE"]
+
+
+def classify(netlist, synth, lefs, partitions):
+    level = Level(netlist, lefs, partitions)
+    counts = collections.Counter()
+    misfits = []
+    added = set()
+    for name, (master, pins) in netlist.instances.items():
+        if not standard(lefs, master, netlist.path):
+            if synth.get(name) != master:
+                misfits.append(f"{name} ({master}) is a macro that synthesis did not place")
+            counts["macros"] += 1
+            continue
+        kind = lefs[master]["class"]
+        if kind == "CORE SPACER":
+            counts["fillers"] += 1
+            continue
+        if name in synth:
+            if synth[name] == master:
+                counts["synth_kept"] += 1
+            elif DFF.match(synth[name]) and SCAN_FLOP.match(master):
+                counts["synth_scan"] += 1
+            else:
+                counts["synth_resized"] += 1
+            continue
+        if kind == "CORE WELLTAP":
+            key = "tap"
+        elif kind in ("CORE TIEHIGH", "CORE TIELOW"):
+            key = "tie"
+        else:
+            key = next((key for key, pattern in ADDED if pattern.match(name)), None)
+        if key == "hold":
+            key, reason = level.hold_class(name) if DELAY_CELL.match(master) else (None, "is named as a hold buffer")
+            if key is None:
+                misfits.append(f"{name} ({master}) {reason}")
+                continue
+        if key is None:
+            misfits.append(f"{name} ({master}) fits no class")
+            continue
+        counts[key] += 1
+        added.add(name)
+
+    # synthesized cells that the flow took out
+    for name, master in synth.items():
+        if name in netlist.instances:
+            continue
+        if not standard(lefs, master, "synthesis"):
+            misfits.append(f"{name} ({master}) is a macro that is missing")
+        elif lefs[master]["class"] in ("CORE TIEHIGH", "CORE TIELOW"):
+            counts["removed_tie"] += 1
+        elif re.match(r"^(BUF|INV|HB)", master):
+            counts["removed_buffer"] += 1
+        else:
+            counts["removed_logic"] += 1
+    return counts, misfits, added
+
+
+def rows_for(partitions, top):
+    boundary = "at ports or partition pins" if partitions else "at ports"
+    rows = [
+        ("synth_kept", "synthesized, unchanged"),
+        ("synth_resized", "synthesized, resized"),
+        ("synth_scan", "synthesized, swapped for scan flip-flops"),
+        ("clock_tree", "clock tree buffers"),
+        ("clock_sram", "sram clock buffers"),
+        ("clock_balance", "clock balance buffers"),
+        ("hold_scan", "hold buffers, scan shift hops"),
+        ("hold_scan_boundary", f"hold buffers, scan shift {boundary}"),
+        ("hold_inside", f"hold buffers, functional inside {top}"),
+        ("hold_port", "hold buffers, functional at ports"),
+    ]
+    if partitions:
+        rows += [
+            ("hold_partition", "hold buffers, functional at partition pins"),
+            ("hold_partition_port", "hold buffers, functional at partition pins and ports"),
+        ]
+    rows += [
+        ("repair_rebuffer", "repair buffers, rebuffer"),
+        ("repair_load_slew", "repair buffers, load_slew"),
+        ("repair_wire", "repair buffers, wire"),
+        ("repair_remap", "logic remapped by repair, remap"),
+        ("port_buffer", "port buffers"),
+        ("lockup", "lockup latches"),
+        ("tie", "tie cells"),
+        ("tap", "tap cells"),
+    ]
+    return rows
+
+
+def table(lines, columns):
+    widths = [max(len(str(line[i])) for line in lines if line) for i in range(columns)]
+    text = []
+    for line in lines:
+        if not line:
+            text.append("")
+            continue
+        cells = [str(line[0]).ljust(widths[0])] + [str(cell).rjust(width) for cell, width in zip(line[1:], widths[1:])]
+        text.append("  ".join(cells).rstrip())
+    return "\n".join(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--lef", nargs="+", action="extend", required=True)
+    parser.add_argument("--partition", action="append", default=[])
+    parser.add_argument("--netlist", nargs="+", action="extend", required=True)
+    options = parser.parse_args()
+    began = time.monotonic()
+
+    lefs = read_lefs(options.lef)
+    synthesized = Netlist(options.synth, options.top, "synthesis")
+    synth = {name: master for name, (master, pins) in synthesized.instances.items()}
+    synth_cells = sum(1 for master in synth.values() if standard(lefs, master, options.synth))
+    if not synth_cells:
+        fail(f"{options.synth}: no standard cell")
+
+    stages = []
+    flow_cells = []
+    for argument in options.netlist:
+        label, _, path = argument.rpartition("=")
+        netlist = Netlist(path, options.top, label or path.rsplit("/", 1)[-1].removesuffix(".v"))
+        counts, misfits, added = classify(netlist, synth, lefs, set(options.partition))
+        for partition in options.partition:
+            if not any(master == partition for master, pins in netlist.instances.values()):
+                fail(f"{path}: no instance of partition {partition}")
+        stages.append((netlist, counts, misfits))
+        flow_cells.append(added)
+        last = set(netlist.instances)
+        netlist.instances = None
+
+    # flow cells of each stage that are gone from the routed netlist
+    for (netlist, counts, misfits), added in zip(stages[:-1], flow_cells):
+        counts["gone"] = len(added - last)
+
+    rows = rows_for(options.partition, options.top)
+    added_keys = [key for key, label in rows if not key.startswith("synth_")]
+    header = ["class"] + [netlist.label for netlist, counts, misfits in stages]
+    lines = [header]
+    for key, label in rows:
+        lines.append([label] + [counts[key] for netlist, counts, misfits in stages])
+    lines.append(["fits no class"] + [len(misfits) for netlist, counts, misfits in stages])
+    totals = []
+    for netlist, counts, misfits in stages:
+        totals.append(sum(counts[key] for key, label in rows) + len(misfits))
+    lines.append(["standard cells"] + totals)
+    lines.append(["standard cells less taps"] + [total - counts["tap"] for (netlist, counts, misfits), total
+                                                 in zip(stages, totals)])
+    lines.append([])
+
+    # the account from synthesis to each netlist
+    lines.append(["synthesized standard cells"] + [synth_cells] * len(stages))
+    for key, label in (("removed_buffer", "removed, buffers and inverters"), ("removed_tie", "removed, tie cells"),
+                       ("removed_logic", "removed, other logic")):
+        lines.append([label] + [-counts[key] if counts[key] else 0 for netlist, counts, misfits in stages])
+    added = [sum(counts[key] for key in added_keys) + len(misfits) for netlist, counts, misfits in stages]
+    lines.append(["added by the flow"] + [f"+{count}" for count in added])
+    lines.append(["standard cells"] + totals)
+    lines.append([])
+    lines.append(["fillers and decaps, not counted"] + [counts["fillers"] for netlist, counts, misfits in stages])
+    lines.append(["macros, not counted"] + [counts["macros"] for netlist, counts, misfits in stages])
+    if len(stages) > 1:
+        lines.append(["flow cells gone by the last netlist"] + [counts["gone"] for netlist, counts, misfits in stages[:-1]]
+                     + ["-"])
+
+    print(f"cell classes of {options.top} against {options.synth}")
+    for netlist, counts, misfits in stages:
+        print(f"  {netlist.label}: {netlist.path}")
+    print()
+    print(table(lines, len(header)))
+
+    # the account must close exactly in every column
+    faults = []
+    for (netlist, counts, misfits), total, count in zip(stages, totals, added):
+        removed = counts["removed_buffer"] + counts["removed_tie"] + counts["removed_logic"]
+        kept = counts["synth_kept"] + counts["synth_resized"] + counts["synth_scan"]
+        if kept + removed != synth_cells or synth_cells - removed + count != total:
+            faults.append(f"{netlist.label}: {synth_cells} synthesized - {removed} removed + {count} added "
+                          f"is not {total} cells")
+        if total == 0:
+            faults.append(f"{netlist.label}: no standard cell")
+        for misfit in misfits[:20]:
+            faults.append(f"{netlist.label}: {misfit}")
+        if len(misfits) > 20:
+            faults.append(f"{netlist.label}: {len(misfits) - 20} more cells fit no class")
+    print(f"cell_classes: {len(stages) + 1} netlists read in {time.monotonic() - began:.1f} s", file=sys.stderr)
+    misfit_count = sum(len(misfits) for netlist, counts, misfits in stages)
+    if faults:
+        for fault in faults:
+            print(f"cell_classes: {fault}", file=sys.stderr)
+        fail(f"{misfit_count} cells fit no class" if misfit_count else "the account does not close")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as failure:
+        sys.exit(f"cell_classes: FAIL {failure}")
