@@ -27,7 +27,7 @@ all: part top
 part: part-place part-check part-image
 top: top-synth
 ci: function part-place part-check part-check-test part-flow-test part-early part-equivalence top-early \
-  scan-link-proof-test
+  scan-link-proof-test cell-classes-test
 
 # settings of each level, seen by every run whose target lies in its folder
 $(PART)/%: export DESIGN_NAME := tsb_part
@@ -359,12 +359,19 @@ FORCE:
 include flow/targets.mk
 include flow/flat.mk
 include flow/cells.mk
+include flow/clocks.mk
 
-# every level to GDS, the whole sign-off run of each level, then the project's own checks
+# every level to GDS, the whole sign-off run of each level, then the project's own checks. A release run
+# passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
+# The top is laid out in a second make, which finds the partition's views that the first one wrote.
 .PHONY: signoff
-signoff: part-layout top-gds
-	signoff run signoff/tsb_part.toml -j $(NUM_CORES)
-	signoff run signoff/tsb_top.toml -j $(NUM_CORES)
-	$(MAKE) part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets targets-test \
-	  flat-timing flat-timing-test \
+signoff:
+	$(MAKE) part-layout
+	$(MAKE) top-gds
+	signoff run signoff/tsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j4 part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets targets-test \
+	  flat-timing flat-timing-test part-cell-classes top-cell-classes cell-classes-test top-clock-sinks \
 	  PART_SCAN_NETLIST=$(PART_FINAL)/tsb_part.v TOP_SCAN_NETLIST=$(TOP)/final/tsb_top.v

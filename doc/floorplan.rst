@@ -88,6 +88,34 @@ configuration decoder and the ``rt_`` pins.
 The top's own cells are placed with the partitions and banks fixed, from the synthesized netlist. The
 26,650 cells (12,165 flip-flops, 203 repair buffers) and 2,841 taps fill 29.2% of the channel's rows.
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. The top's tree has two parts, built in the clock tree
+stage (``flow/top/cts.tcl``):
+
+* The register tree of the channel is made by the tree builder from the clock port, with the partitions
+  and the spill banks taken off the net while it is built, to a skew of 15 ps and a slew of 50 ps on
+  BUFx4 to BUFx16f cells under a BUFx24 root. Each spill bank then hangs on a buffer of its own beside
+  its clock pin, fed like the nearest ungated leaf.
+* The partitions get a trunk along the middle of the channel. A BUFx16f beside the port drives a wire
+  east to a second BUFx16f halfway between the columns, which drives a BUFx16f tap in each column,
+  halfway between the clock pins of the column's two partitions. Each tap drives a BUFx12f beside each
+  of its two pins. Both taps lie the same distance from the second driver, and each pin sees a short
+  wire and a sharp edge.
+
+The trunk balances against the insertion delay of the partition's own tree, which its slow view gives
+as the mean of its shortest and longest clock path (278 ps). The partitions' registers are late by
+that much less the trunk, so BUFx4 delay cells go in at the root of the register tree, one at a time,
+until every partition's registers (its pin arrival plus that insertion delay) meet the mean arrival of
+the top's registers within 12 ps. A partition that is early gets a delay cell in front of its column's
+tap. After detailed routing the balance is measured again on the extracted wires and mended once
+(``flow/top/balance.tcl``).
+
+Once the tree stands, each scan chain segment is regrouped by clock leaf (``flow/scan_reorder.tcl``,
+also in the partition), because a hop between two leaves needs hold buffers at FF and a hop within
+one leaf almost never does.
+
 Pins
 ----
 

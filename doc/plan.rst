@@ -275,7 +275,7 @@ The block has one clock, ``clk``, and no asynchronous clocks, so there is no clo
      - 30 ps
      - 8 ps
 
-The clock enters each partition at a pin near the middle of its pin edge. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``tsb_clock_gate``. Skew and insertion delay are measured across both levels, because each partition's clock tree is driven from the top's.
+The clock enters each partition at a pin near the middle of its pin edge. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``tsb_clock_gate``. Skew and insertion delay are measured across both levels, because each partition's clock tree is driven from the top's. The top's tree is a register tree for the channel and a trunk to the four partition clock pins, balanced against the partition's own insertion delay (Floorplan, Clock tree).
 
 Reset
 -----
@@ -320,7 +320,7 @@ Modes and test
      - free
      - shift, scan-enable and capture paths at 10 ns
 
-The design has full scan. Every flip-flop is a scan flip-flop. ASAP7's SDFH has only a QN output and no reset pin, so the chains invert and every reset is synchronous. Each partition has four chains, which are swapped in after the floorplan and stitched by location after the first global placement.
+The design has full scan. Every flip-flop is a scan flip-flop. ASAP7's SDFH has only a QN output and no reset pin, so the chains invert and every reset is synchronous. Each partition has four chains, which are swapped in after the floorplan, stitched by location after the first global placement and regrouped by clock leaf once the clock tree is built.
 
 Top chain ``k`` runs from ``scan_in[k]`` through the top's own segment and then through chain ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn to ``scan_out[k]``. In the RTL the top connects the partitions' chains in that order and each partition ties its ``scan_out`` to 0, and the flow inserts the segments. A lockup latch at the end of every segment is clocked by that segment's clock, so the next segment takes the bit half a cycle later, to avoid hold failures from the skew between the two levels' clock trees. At the cell estimates a chain holds about 8,100 flip-flops (a quarter of the top's 4,320 and of each partition's 7,020), so one load takes about 81 us.
 

@@ -4,8 +4,8 @@ import sys
 
 # The top's flow closes its side of each partition port against the port budget. This writes the
 # partition's slow view with each input's setup check and each output's clock to output moved by one
-# offset a table, so that the entry for the sharpest slews and the smallest load is what the budget
-# leaves. An input must reach its pin the budget after the mean clock arrival at the partition's
+# offset a table, so that the table gives what the budget leaves in the environment of the partition's
+# constraints. An input must reach its pin the budget after the mean clock arrival at the partition's
 # registers, and an output leaves its pin the period less the uncertainty and its budget after that
 # arrival. Hold checks, the clock tree arcs and the scan ports stay as the view gives them.
 
@@ -91,10 +91,46 @@ if not tables:
     sys.exit(f"budget_view: no port table moved in {view}")
 
 number = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
+
+# table templates: the variables of each and their indices
+templates = {}
+for match in re.finditer(r'lu_table_template\((\w+)\)\s*\{(.*?)\}', "\n".join(lines), re.S):
+    body = match.group(2)
+    variables = re.findall(r'variable_\d+ : (\w+);', body)
+    indices = [[float(value) for value in number.findall(index)] for index in re.findall(r'index_\d+\("([^"]*)"\)', body)]
+    templates[match.group(1)] = list(zip(variables, indices))
+
+# The moved tables meet the budget where the partition's constraints set the environment: a 5 fF load, and
+# 50 ps edges at the pins and the clock pin, about what the top's repeaters and tree give.
+anchor = {"total_output_net_capacitance": 5.0, "input_net_transition": 50.0,
+          "related_pin_transition": 50.0, "constrained_pin_transition": 50.0}
+
+
+def interpolate(grid, indices, point):
+    if not indices:
+        return grid
+    index = indices[0]
+    where = min(max(point[0], index[0]), index[-1])
+    upper = next((i for i, value in enumerate(index) if value >= where), len(index) - 1)
+    lower = max(upper - 1, 0)
+    rows = [interpolate(grid[i], indices[1:], point[1:]) for i in (lower, upper)]
+    if upper == lower or index[upper] == index[lower]:
+        return rows[0]
+    share = (where - index[lower]) / (index[upper] - index[lower])
+    return rows[0] + share * (rows[1] - rows[0])
+
+
 for start, end, goal in tables:
-    body = "\n".join(lines[start + 1:end + 1]) if "values" not in lines[start] else "\n".join(lines[start:end + 1])
-    values = [float(value) for value in number.findall(re.search(r'values\((.*)\)', body, re.S).group(1))]
-    offset = goal - values[0]
+    template = re.search(r'\((\w+)\)', lines[start]).group(1)
+    if template not in templates:
+        sys.exit(f"budget_view: no template {template} for line {start + 1}")
+    axes = templates[template]
+    if any(variable not in anchor for variable, index in axes):
+        sys.exit(f"budget_view: template {template} has a variable without an anchor")
+    body = "\n".join(lines[start:end + 1])
+    rows = [[float(value) for value in number.findall(row)] for row in re.findall(r'"([^"]*)"', body)]
+    grid = rows[0] if len(axes) == 1 else rows
+    offset = goal - interpolate(grid, [index for variable, index in axes], [anchor[variable] for variable, index in axes])
     for index in range(start, end + 1):
         if "values" in lines[index] or lines[index].lstrip().startswith('"'):
             head, quote, rest = lines[index].partition('"')
