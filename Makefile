@@ -360,6 +360,7 @@ include flow/targets.mk
 include flow/flat.mk
 include flow/cells.mk
 include flow/clocks.mk
+include flow/handoff.mk
 
 # every level to GDS, the whole sign-off run of each level, then the project's own checks. A release run
 # passes SIGNOFF_FLAGS="--release --record".

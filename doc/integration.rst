@@ -1,0 +1,441 @@
+Integration
+===========
+
+The traversal state bank is a hard block of 267.84 x 472.50 um in ASAP7, placed once in every shader core
+with its west edge toward the vector register file (VRF) and its east edge toward the ray-tracing unit
+(RTU). It has one clock, ``clk``, at 0.937 ns, one supply pair on M9 and 1,126 signal pins. Inside it the
+top ``tsb_top`` holds four placed copies of the partition ``tsb_part`` and two spill banks, none of which
+the chip sees. The behaviour at the ports is specified in Interface.
+
+The figures below come from the signed-off layouts of partition run 15 and top run 4, from the sign-off
+runs of those layouts, and from the flat timing of both layouts together (First flat timing run, Flat run
+on top run 4 and partition run 15), which is called the flat run here. They will be replaced when both
+levels are rebuilt. Figures that rest on the SRAMs' abstract models are marked as estimates.
+
+Outline and pins
+----------------
+
+The block is drawn in R0 with its origin at the lower left corner. The VRF ports lie on the west edge and
+the RTU ports on the east edge, both within the height of the central channel, and clock, reset and scan
+sit in the middle of the west edge. Every figure in this document is for that orientation, and no other
+has been built or analysed.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - width
+     - 267.84 um
+   * - height
+     - 472.50 um
+   * - area
+     - 126,554 um2
+   * - signal pins
+     - 1,126, on the west and east edges
+   * - supply pins
+     - ``VDD`` and ``VSS``, straps on M9 over the whole die
+
+.. list-table:: Pins (y in um from the lower edge)
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - region
+     - placed in top run 4
+     - layers
+   * - ``vrf_*``
+     - 535
+     - west
+     - 192.89 to 279.61
+     - 194.19 to 263.24
+     - M4 (311), M6 (224)
+   * - ``clk``
+     - 1
+     - west
+     - 233.25 to 239.25
+     - 237.52
+     - M4
+   * - ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 10
+     - west
+     - 233.25 to 239.25
+     - 233.29 to 239.25
+     - M4, M6
+   * - ``rt_*``
+     - 580
+     - east
+     - 192.89 to 279.61
+     - 193.55 to 273.94
+     - M4 (338), M6 (242)
+
+The regions and layers are fixed by the top floorplan (Floorplan, Pins). Within its region each pin takes
+the place of least wire length, so the positions can move when the top is rebuilt. The central channel's
+M6 supply straps run out to the west and east edges between the pins, and every pin keeps 0.3 um clear of
+their ends, so an abutting block must keep its own M6 spacing to them.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partitions
+     - top
+   * - M1
+     - rails
+     - rails in the central channel
+   * - M2, M3
+     - signals, M2 rails, partition pins on M3
+     - signals, M2 rails
+   * - M4
+     - signals, SRAM pins and obstructions
+     - signals, top pins, spill bank pins and obstructions
+   * - M5
+     - signals, supply straps, partition pins
+     - signals, supply straps in the channel
+   * - M6
+     - signals and supply straps, with a third of the tracks kept for the top in five bands
+     - east-west buses in the channel and in the bands, supply straps in the channel, top pins
+   * - M7
+     - none
+     - signals over the whole die, and over the partitions the landings of the stacked supply vias
+   * - M8
+     - none
+     - supply mesh, 1.0 um straps, each net every 4.32 um
+   * - M9
+     - none
+     - supply mesh and supply pins, 2.0 um straps, each net every 8.64 um
+
+Sign-off of top run 4 finds no signal net above M7, and partition run 15 has signal wire on M2 to M6
+only. Every layer up to M9 is therefore taken over the die, and the chip connects to the block only at its
+signal pins and at the M9 supply straps.
+
+Power
+-----
+
+The M9 straps are the supply pins. In top run 4 the ``VDD`` straps are centred at x = 2.00 + 8.64 k um and
+the ``VSS`` straps at x = 6.32 + 8.64 k um (31 of each), each over the full height of the die. Below them the
+M8 straps lie at y = 2.97 + 4.32 k um (``VDD``) and y = 0.81 + 4.32 k um (``VSS``), the lattice of the
+partitions' M6 straps (Floorplan, Power grid).
+
+Sign-off feeds the block at 273 points on ``VDD`` and 299 on ``VSS``, all on M9, that stand for the chip's
+upper grid. They are written by the top IR analysis. A checkerboard of 7 x 12 squares of 38.26 x 39.38 um
+holds 16 um pads, 42 on each net, and each pad feeds its net at every crossing of that net's M9 and M8
+straps under it. The pitch is derived for about 2.2 W/mm2, which gives about 9.5 mA per pad (Floorplan,
+Power feeds). The chip's grid must reach the M9 straps at least this densely, because the mesh's drop at the
+partitions grows with the current of each feed. The analysis holds the feed points at an ideal 0.7 V and
+0 V, so any drop in the chip's grid above M9 comes on top of the figures below.
+
+.. list-table:: Static IR drop at 0.7 V (estimates)
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - partition
+     - 1%
+     - 0.51%
+     - 0.25%
+     - sign-off of partition run 15
+   * - top, with each partition at its full power
+     - 2%
+     - 0.99%
+     - 1.64%
+     - sign-off of top run 4
+   * - both levels
+     - 3%
+     - 1.50%
+     - 1.89%
+     - ``make targets`` on partition run 15 and top run 4
+
+Sign-off of top run 4 reads 295.4 mW for the block at the typical corner on the workload run, with each
+partition counted at the 64.0 mW of partition run 15, of which 52.2 mW are its SRAMs. These are estimates.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 0.937 ns in functional mode and 10 ns in scan shift, with 30 ps of
+setup and 8 ps of hold uncertainty. The constraints give it no waveform, so they assume a 50% duty cycle,
+which the lockup latches of the scan chains rely on. The trees of both levels are built of buffers alone,
+so every flip-flop sees the polarity of the pin, and the clock gates are ``ICGx1_ASAP7_75t_R`` cells whose
+test enable is ``scan_en``. The flat run loaded the slow and the fast corner only, so typical figures come
+from the sign-off runs, which time the partitions at the top through their views.
+
+.. list-table:: Clock arrival (ps)
+   :header-rows: 1
+
+   * - from ``clk`` to
+     - SS
+     - TT
+     - FF
+     - run
+   * - the top's registers, mean
+     - 409.1
+     - 305.7
+     - 247.3
+     - sign-off of top run 4
+   * - the partitions' clock pins
+     - 126.3 to 133.2
+     - not run
+     - 83.4 to 85.9
+     - flat run
+   * - each partition's registers, mean
+     - 390.7 to 400.1
+     - not run
+     - 244.6 to 247.8
+     - flat run
+   * - all 67,060 flip-flops, earliest to latest
+     - 382.9 to 448.3
+     - not run
+     - 236.7 to 279.4
+     - flat run
+   * - the partition's registers from its own clock pin, mean
+     - 272.2
+     - 203.4
+     - 164.7
+     - sign-off of partition run 15
+
+.. list-table:: Skew (ps)
+   :header-rows: 1
+
+   * - flip-flops
+     - SS
+     - FF
+     - run
+   * - the top's
+     - 48.1
+     - 39.4
+     - flat run
+   * - each partition's
+     - 20.7
+     - 15.9
+     - flat run
+   * - all, across the levels
+     - 65.4
+     - 42.7
+     - flat run
+
+At SS the partitions' registers are clocked 9 to 18 ps ahead of the top's mean, and at FF within 3 ps of
+it. The flat run reads the partitions with the partition flow's extraction, which leaves the via resistance
+out. When the first flat run (top run 3 with partition run 14) was repeated with sign-off's extraction, the
+clock arrivals moved by less than 1 ps (First flat timing run, Partition extraction).
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is sampled at each rising edge of ``clk``, so the clock must run
+while it is low, and it must stay low for at least four edges. It is registered twice at the top and once
+more in each partition, and it is timed as an ordinary input with a 330 ps input delay. Reset clears all
+control state, sets ``CTRL`` to 0x00000001 and ``TMAX`` to 0x7f800000, and keeps the SRAM contents, but a
+closest-hit record reads as undefined until its thread's next init beat. Beats and reads in flight are lost
+and get no response (Interface, Reset). The testbench checks the ready and valid outputs cycle by cycle
+through resets in mid-traffic (Verification, Checks).
+
+.. list-table:: Ports in reset and after it
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` is low
+     - after ``rst_n`` rises
+   * - ``rt_step_in_ready``, ``vrf_opr_req_ready``
+     - low from the first cycle after the edge that samples ``rst_n`` low
+     - high at most four cycles after the first edge that samples ``rst_n`` high, and a beat or read taken
+       in the first cycle that ready is high is served normally
+   * - ``rt_step_out_valid``, ``vrf_opr_rsp_valid``
+     - low from the third cycle after the edge that samples ``rst_n`` low
+     - low until the response or return of a transfer taken after reset
+   * - ``rt_step_out_beat``, ``vrf_opr_rsp_tag``, ``vrf_opr_rsp_data``
+     - undefined
+     - valid only with their valid output
+   * - ``rt_step_in_*``, ``vrf_opr_req_*`` inputs
+     - ignored, since ready is low
+     - taken as in normal operation
+   * - ``rt_step_out_ready``
+     - any value
+     - as in normal operation
+   * - ``scan_out``
+     - defined only while ``scan_en`` is high
+     - the same
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and the block has four chains. Top chain ``k`` runs from ``scan_in[k]``
+through the top's own segment and a lockup latch on the top's clock, then through chain ``k`` of
+``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn to ``scan_out[k]``. Each partition chain ends
+in a lockup latch on that partition's clock, so the next segment takes the bit half a cycle later. The
+lengths and the polarity below come from the flush of the routed netlists of partition run 15 and top run 4
+(Scan flush and reset check, Routed netlists). They depend on the stitching by location and on the
+inverters that placement leaves between flip-flops, so they will change with a rebuild.
+
+.. list-table:: Chains (partition run 15 in top run 4)
+   :header-rows: 1
+
+   * - chain
+     - top segment
+     - each partition
+     - flip-flops
+     - lockup latches
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 2
+     - 3,552
+     - 3,303
+     - 16,764
+     - 5
+     - true
+   * - 3
+     - 3,552
+     - 3,304
+     - 16,768
+     - 5
+     - true
+
+Shift runs with ``scan_en`` high and ``clk`` at 10 ns (100 MHz), and every port then has a 3 ns input or
+output delay. The test enable of every clock gate is ``scan_en``, so all gated clocks run during shift.
+One load of the longest chain takes 16,768 cycles, 167.7 us. In the flat run the shift mode closes with
++1,599.1 ps of setup at SS, from the lockup latch that ends chain 0 in ``u_part3`` to ``scan_out[0]``, and
++4.9 ps of hold at FF. ``scan_en`` must be held at 0 in functional mode, where the constraints fix it by case
+analysis.
+
+Port budgets
+------------
+
+The block's constraints give every port an input or output delay that stands for the neighbour's register
+and wire. The delays count from the mean clock arrival at the block's registers, not from ``clk``, and
+their hold side is 0 ps.
+
+.. list-table:: Port delays (ps)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - functional
+     - shift
+   * - ``vrf_opr_req_valid``, ``_part``, ``_warp``, ``_half``, ``_field``, ``_tag``
+     - in
+     - 420
+     - 3,000
+   * - ``vrf_opr_req_ready``, ``vrf_opr_rsp_valid``, ``_tag``, ``_data``
+     - out
+     - 420
+     - 3,000
+   * - ``rt_step_in_valid``, ``rt_step_in_beat``, ``rt_step_out_ready``
+     - in
+     - 330
+     - 3,000
+   * - ``rt_step_in_ready``, ``rt_step_out_valid``, ``rt_step_out_beat``
+     - out
+     - 330
+     - 3,000
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 330
+     - 3,000
+   * - ``scan_out``
+     - out
+     - not timed
+     - 3,000
+
+Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. A neighbour
+must therefore drive each input at least as strongly and load each output no more, which in practice
+means a register or repeater close to the pin. Within the cycle the block keeps 487 ps for a ``vrf_`` path
+and 577 ps for an ``rt_`` path, before the 5% on-chip variation (Specification, Timing). In functional mode
+``scan_out`` is cut by a false path, since the tester reads it only while ``scan_en`` is high. Sign-off of
+top run 4 reads the worst output at +146.6 ps of setup at SS and +49.2 ps of hold at FF, both on
+``rt_step_out_beat``.
+
+The partitions' own port budgets are internal to the block (Port budgets).
+
+SRAM models
+-----------
+
+The block holds 34 SRAM macros: 16 ``fakeram_256x64`` and 16 ``fakeram7_128x64`` in the partitions, and two
+``fakeram7_256x256`` at the top. Their Liberty is a single typical view (218 ps from clock to output, 50 ps
+setup and hold), which serves every corner. The constraints derate it by 10% (0.90 early, 1.10 late)
+against 5% for every other cell, which makes 240 ps and 55 ps. The macro outlines and pins come from the
+same abstract models, and the partition and die outlines are built on them. The macros have no layout
+(Specification, Memories).
+
+These figures rest on the SRAM models and are estimates:
+
+* every slack on a path through a macro pin, at both levels and in the flat run, among them the block's
+  worst setup path (+12.3 ps in top run 4 and in the flat run), which ends at the write data pins of the
+  west spill bank
+* the conflict-free operand latency of 8 cycles, whose edges 3 to 5 hold only if the paths through the
+  macros close (Specification, Operand latency)
+* the power of both levels and every IR drop above
+* the partition and die outlines, as far as they follow from the macro outlines
+
+Partition timing model
+----------------------
+
+At the top each partition is timed through its own Liberty view, which the partition flow writes from the
+routed partition and its extraction. The hand-off carries one view for each corner (SS, TT and FF) and
+each mode. The functional view is written with ``scan_en`` held at 0, so it has no arc at the scan inputs,
+and the shift view keeps the scan arcs.
+
+Top run 4 and its sign-off were timed through the earlier views, one for each corner, whose scan arcs carry
+no condition on ``scan_en``. For that reason the top's functional constraints of that run cut the scan
+links between the partitions and to ``scan_out`` by false paths, which rest on the scan link proof of the
+routed partition netlist (Top run 4 and its sign-off, Changes since run 3). The flat run does not use the
+views, and it closes in every place of the partition and in both modes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off set into ``build/handoff/``, with a manifest of its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the assembled block, with the kit's cell layouts and the partition's layout merged into its four
+       places, and the SRAM macros as empty cells that the chip's stream must fill
+   * - LEF
+     - the block's abstract, with the outline, the signal pins and the M9 supply pins given above
+   * - Liberty
+     - one timing view for each corner (SS, TT and FF) and mode, the functional view without arcs at the
+       scan inputs and the shift view with the scan arcs
+   * - netlist
+     - the final gate-level netlists of the top and of the partition
+   * - SPEF
+     - the extracted parasitics of the top and of the partition
+   * - SDC
+     - the block's constraints for the functional and the shift mode
+
+Every timing view contains the SRAMs' typical timing with its derate, so its arcs through the macros are
+estimates.
+
+Not checked
+-----------
+
+* The flat run timed SS and FF only, without slew, capacitance and fanout limits, pulse width or coupling.
+  Each level's sign-off times the typical corner as well and checks slew, capacitance and pulse width
+  (the top through the partition's views). Top run 4 reads +206.6 ps of setup and +14.8 ps of hold at TT.
+  Neither the Liberty nor the constraints limit fanout.
+* No crosstalk or signal integrity analysis was run at either level, and one set of RC rules serves the
+  slow and the fast corner. In the flat run every partition copy reads the same extraction, made without
+  the top's wires in the M6 bands above it.
+* The partition flow's extraction, which the flat run uses, leaves the via resistance out. In the first
+  flat run (top run 3 with partition run 14), sign-off's extraction moved the slack through the partition
+  pins by -5 to +20 ps for setup and -16 to +5 ps for hold.
+* Electromigration and dynamic IR drop were not analysed. The IR figures are static, with ideal supplies at
+  the feed points.
+* The kit has no LVS deck. Sign-off traces the layout's metal and vias to the cells' pins and extracts no
+  device. At the top the partition is traced to its pins and checked inside only by its own sign-off, and
+  the SRAMs are taken as their LEF pins. No other LVS of the assembled block was run.
+* Sign-off's DRC deck ran on a sample of windows (260 of the top's 1,296 and 50 of the partition's 247) and
+  does not judge the markers of rules that stock blocks also break. The SRAMs have no layout to check.
+* The kit has no antenna rules.
+* The power activity comes from a simulation without cell delays, so glitch power is left out.
+* The scan flush simulations have no delays, so shift timing rests on the shift mode of static timing alone.
+  No test patterns were generated.
+* The reset check runs the RTL with idle inputs. The testbench holds ``scan_en`` low. The top's gate-level
+  simulation runs with the partitions as RTL, and the partition's with all four partitions as netlists.
