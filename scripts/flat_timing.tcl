@@ -171,6 +171,43 @@ foreach clock [all_clocks] {
 }
 puts "flat: constraints read ([elapsed] s)"
 
+# Functional mode holds scan_en at 0, so a chain head never takes its scan data. The flip-flop's scan data
+# check has a default arc that case analysis leaves, so the check of each partition's chain heads is
+# disabled here, as the partition's functional view leaves it out. Every load of a scan input is such a
+# scan data pin (the scan link proof).
+if {$mode eq "func"} {
+  set heads 0
+  foreach context $contexts {
+    set inputs [get_nets -quiet $context/scan_in*]
+    if {[llength $inputs] != 4} {
+      error "flat: $context has [llength $inputs] scan input nets, not four"
+    }
+    foreach input $inputs {
+      set found {}
+      set nets [list $input]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $pin]
+          if {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend found $cell
+          } elseif {[regexp {^(BUF|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          } else {
+            error "flat: [get_full_name $pin] behind [get_full_name $input] is neither a buffer nor a scan data pin"
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        error "flat: [get_full_name $input] reaches [llength $found] scan data pins, not one"
+      }
+      set_disable_timing -from CLK -to SI [lindex $found 0]
+      incr heads
+    }
+  }
+  puts "flat: scan data checks of $heads chain heads disabled in functional mode"
+}
+
 # every register clocked
 set text [checked "check_setup" {check_setup -verbose -no_clock -loops}]
 if {[string trim $text] ne ""} {

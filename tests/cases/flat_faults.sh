@@ -49,5 +49,11 @@ sed "$((middle + 1))s/.*/1 broken line/" "$part_spef" > "$work/garbled.spef"
 run_case garbled_spef "flat: reading .*garbled.spef for u_part2.*" \
   FLAT_PART_SPEF="$part_spef $part_spef $work/garbled.spef $part_spef"
 
+# in functional mode, an inverter in place of the buffer behind the partition's first scan input
+sed -E '/\.A\(scan_in\[0\]\)/ s/^ BUF[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) / INVx2_ASAP7_75t_\1 /' "$FLAT_PART_NETLIST" > "$work/scan_head.v"
+cmp -s "$FLAT_PART_NETLIST" "$work/scan_head.v" && { echo "flat_faults: no buffer found behind scan_in[0]"; exit 1; }
+run_case scan_head "flat: u_part0/\S* behind u_part0/scan_in\[0\] is neither a buffer nor a scan data pin" \
+  FLAT_PART_NETLIST="$work/scan_head.v"
+
 echo "flat_faults: $refused of $cases planted faults refused"
 [ "$refused" -eq "$cases" ]
