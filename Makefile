@@ -358,6 +358,7 @@ FORCE:
 -include flow/top/top.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/risks.mk
 include flow/cells.mk
 include flow/clocks.mk
 include flow/handoff.mk
