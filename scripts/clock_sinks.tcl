@@ -159,9 +159,10 @@ set latches {}
 foreach cell [all_registers -level_sensitive -cells] {
   dict set latches [get_full_name $cell] 1
 }
-set part_cells [get_lib_cells -quiet [file rootname [file tail $part_lib]]/*]
+# the partition's view is the only library with a tsb_part cell, whatever its library is named
+set part_cells [get_lib_cells -quiet */tsb_part]
 if {[llength $part_cells] != 1} {
-  error "clock_sinks: $part_lib holds [llength $part_cells] cells, not one partition"
+  error "clock_sinks: the libraries hold [llength $part_cells] tsb_part cells, not one from $part_lib"
 }
 set part_cell [[lindex $part_cells 0] name]
 
