@@ -292,3 +292,115 @@ the partition's timing view at the fast corner. The partition adds no hold buffe
 
 In shift mode every port takes 0 ps. The scan links between partitions leave each lockup latch half a
 cycle before the next partition's first flip-flop takes the bit, so they meet hold at either level.
+
+Slack under the set in force
+----------------------------
+
+The block was rebuilt on the second set from an empty folder (partition run 18, top run 7) and timed
+flat with extracted parasitics in the four contexts (Flat timing of the release layouts). Each port's worst
+setup and hold slack in each of ``u_part0`` to ``u_part3`` stands in ``runs/flat_ports.tsv``, written by
+``scripts/flat_report.py``. The table gives each interface's worst over its pins, with the worst
+partition side and top side against the budget. Both sides of every interface keep a margin under the
+one budget. The figures rest on the SRAMs' typical views and are estimates.
+
+.. list-table:: Worst slack through the partition pins, functional mode (ps)
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - budget
+     - setup, u_part0 to u_part3
+     - hold, u_part0 to u_part3
+     - partition side
+     - top side
+   * - reset
+     - input
+     - 675
+     - 268.9, 331.1, 310.8, 327.9
+     - 181.5, 154.1, 156.2, 147.4
+     - +66.3
+     - +202.6
+   * - configuration
+     - output
+     - 485
+     - 395.5, 477.9, 470.3, 516.1
+     - 154.5, 102.8, 104.1, 81.0
+     - +156.6
+     - +238.9
+   * - operand request
+     - input
+     - 655
+     - 259.9, 206.0, 367.1, 242.5
+     - 116.3, 82.1, 73.3, 51.2
+     - +40.6
+     - +107.5
+   * - operand request
+     - output
+     - 455
+     - 373.4, 369.6, 515.3, 450.0
+     - 148.4, 156.1, 86.3, 110.6
+     - +176.3
+     - +193.3
+   * - operand return
+     - input
+     - 460
+     - 375.4, 392.9, 485.8, 390.0
+     - 114.7, 100.9, 71.9, 104.9
+     - +185.8
+     - +189.6
+   * - operand return
+     - output
+     - 535
+     - 163.0, 201.0, 184.6, 231.7
+     - 27.4, 25.4, 26.2, 28.5
+     - +97.0
+     - +50.2
+   * - spill and fill
+     - input
+     - 560
+     - 273.9, 319.4, 289.6, 322.4
+     - 60.1, 55.4, 53.0, 58.3
+     - +73.4
+     - +114.6
+   * - spill and fill
+     - output
+     - 400
+     - 229.6, 252.9, 224.9, 241.6
+     - 65.1, 84.5, 70.3, 77.2
+     - +120.5
+     - +81.8
+   * - step in
+     - input
+     - 595
+     - 187.9, 339.4, 198.7, 359.8
+     - 120.8, 44.3, 107.4, 52.4
+     - +43.4
+     - +101.5
+   * - step in
+     - output
+     - 420
+     - 469.2, 528.3, 472.7, 552.2
+     - 116.7, 89.1, 111.7, 76.8
+     - +241.6
+     - +227.6
+   * - step out
+     - input
+     - 545
+     - 397.6, 334.0, 387.0, 375.2
+     - 105.4, 121.9, 104.1, 109.3
+     - +104.8
+     - +229.1
+   * - step out
+     - output
+     - 450
+     - 218.8, 240.1, 234.3, 258.8
+     - 60.6, 24.3, 55.2, 50.4
+     - +48.9
+     - +58.8
+
+The step-in inputs, which missed by 21.6 ps on each side under one budget on the first flat run, keep
++43.4 ps on the partition side (``u_part0/step_in_beat[244]``) and +101.5 ps on the top side
+(``u_part0/step_in_beat[9]``). The tightest partition side is the operand request input (+40.6 ps, the
+valid bit into ``u_part0``), and the tightest top side the operand return output (+50.2 ps, the valid bit
+of ``u_part0`` into its column's merge). The scan ports have no timed path in functional mode and keep
+their 3 ns in shift mode, where the top's worst shift path has +1,587.7 ps.

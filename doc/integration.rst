@@ -7,10 +7,10 @@ with its west edge toward the vector register file (VRF) and its east edge towar
 top ``tsb_top`` holds four placed copies of the partition ``tsb_part`` and two spill banks, none of which
 the chip sees. The behaviour at the ports is specified in Interface.
 
-The figures below come from the signed-off layouts of partition run 15 and top run 4, from the sign-off
-runs of those layouts, and from the flat timing of both layouts together (First flat timing run, Flat run
-on top run 4 and partition run 15), which is called the flat run here. They will be replaced when both
-levels are rebuilt. Figures that rest on the SRAMs' abstract models are marked as estimates.
+The figures below come from the release layouts, partition run 18 and top run 7 on commit 3182b99, from
+the sign-off runs of those layouts (Release run), and from the flat timing of both layouts together (Flat
+timing of the release layouts), which is called the flat run here. Figures that rest on the SRAMs'
+abstract models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -43,20 +43,20 @@ has been built or analysed.
      - pins
      - edge
      - region
-     - placed in top run 4
+     - placed in top run 7
      - layers
    * - ``vrf_*``
      - 535
      - west
      - 192.89 to 279.61
-     - 194.19 to 263.24
-     - M4 (311), M6 (224)
+     - 193.55 to 264.78
+     - M4 (316), M6 (219)
    * - ``clk``
      - 1
      - west
      - 233.25 to 239.25
-     - 237.52
-     - M4
+     - 238.99
+     - M6
    * - ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - 10
      - west
@@ -67,8 +67,8 @@ has been built or analysed.
      - 580
      - east
      - 192.89 to 279.61
-     - 193.55 to 273.94
-     - M4 (338), M6 (242)
+     - 193.55 to 274.19
+     - M4 (351), M6 (229)
 
 The regions and layers are fixed by the top floorplan (Floorplan, Pins). Within its region each pin takes
 the place of least wire length, so the positions can move when the top is rebuilt. The central channel's
@@ -109,14 +109,14 @@ Layers
      - none
      - supply mesh and supply pins, 2.0 um straps, each net every 8.64 um
 
-Sign-off of top run 4 finds no signal net above M7, and partition run 15 has signal wire on M2 to M6
+The layout targets of top run 7 find no signal net above M7, and partition run 18 has signal wire up to M6
 only. Every layer up to M9 is therefore taken over the die, and the chip connects to the block only at its
 signal pins and at the M9 supply straps.
 
 Power
 -----
 
-The M9 straps are the supply pins. In top run 4 the ``VDD`` straps are centred at x = 2.00 + 8.64 k um and
+The M9 straps are the supply pins. In top run 7 the ``VDD`` straps are centred at x = 2.00 + 8.64 k um and
 the ``VSS`` straps at x = 6.32 + 8.64 k um (31 of each), each over the full height of the die. Below them the
 M8 straps lie at y = 2.97 + 4.32 k um (``VDD``) and y = 0.81 + 4.32 k um (``VSS``), the lattice of the
 partitions' M6 straps (Floorplan, Power grid).
@@ -139,22 +139,22 @@ partitions grows with the current of each feed. The analysis holds the feed poin
      - run
    * - partition
      - 1%
-     - 0.51%
-     - 0.25%
-     - sign-off of partition run 15
+     - 0.41%
+     - 0.31%
+     - sign-off of partition run 18
    * - top, with each partition at its full power
      - 2%
-     - 0.99%
-     - 1.64%
-     - sign-off of top run 4
+     - 1.05%
+     - 1.62%
+     - sign-off of top run 7
    * - both levels
      - 3%
-     - 1.50%
-     - 1.89%
-     - ``make targets`` on partition run 15 and top run 4
+     - 1.46%
+     - 1.93%
+     - ``make targets`` on partition run 18 and top run 7
 
-Sign-off of top run 4 reads 295.4 mW for the block at the typical corner on the workload run, with each
-partition counted at the 64.0 mW of partition run 15, of which 52.2 mW are its SRAMs. These are estimates.
+Sign-off of top run 7 reads 294.5 mW for the block at the typical corner on the workload run, with each
+partition counted at the 63.9 mW of partition run 18, of which 52.2 mW are its SRAMs. These are estimates.
 
 Clock
 -----
@@ -166,6 +166,9 @@ so every flip-flop sees the polarity of the pin, and the clock gates are ``ICGx1
 test enable is ``scan_en``. The flat run loaded the slow and the fast corner only, so typical figures come
 from the sign-off runs, which time the partitions at the top through their views.
 
+The top's tree is a register tree for the channel and a trunk along the middle of the channel to the four
+partition clock pins, balanced against the partition's own insertion delay (Floorplan, Clock tree).
+
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
 
@@ -175,30 +178,30 @@ from the sign-off runs, which time the partitions at the top through their views
      - FF
      - run
    * - the top's registers, mean
-     - 409.1
-     - 305.7
-     - 247.3
-     - sign-off of top run 4
+     - 447.9
+     - 332.0
+     - 265.3
+     - sign-off of top run 7
    * - the partitions' clock pins
-     - 126.3 to 133.2
+     - 161.4 to 174.7
      - not run
-     - 83.4 to 85.9
+     - 103.7 to 116.0
      - flat run
    * - each partition's registers, mean
-     - 390.7 to 400.1
+     - 439.3 to 454.2
      - not run
-     - 244.6 to 247.8
+     - 274.5 to 287.6
      - flat run
    * - all 67,060 flip-flops, earliest to latest
-     - 382.9 to 448.3
+     - 432.2 to 468.3
      - not run
-     - 236.7 to 279.4
+     - 259.0 to 294.4
      - flat run
    * - the partition's registers from its own clock pin, mean
-     - 272.2
-     - 203.4
-     - 164.7
-     - sign-off of partition run 15
+     - 296.5
+     - 222.6
+     - 180.8
+     - sign-off of partition run 18
 
 .. list-table:: Skew (ps)
    :header-rows: 1
@@ -208,22 +211,23 @@ from the sign-off runs, which time the partitions at the top through their views
      - FF
      - run
    * - the top's
-     - 48.1
-     - 39.4
+     - 31.1
+     - 22.4
      - flat run
    * - each partition's
-     - 20.7
-     - 15.9
+     - 17.6
+     - 14.2
      - flat run
    * - all, across the levels
-     - 65.4
-     - 42.7
+     - 36.1
+     - 35.4
      - flat run
 
-At SS the partitions' registers are clocked 9 to 18 ps ahead of the top's mean, and at FF within 3 ps of
-it. The flat run reads the partitions with the partition flow's extraction, which leaves the via resistance
-out. When the first flat run (top run 3 with partition run 14) was repeated with sign-off's extraction, the
-clock arrivals moved by less than 1 ps (First flat timing run, Partition extraction).
+At SS the partitions' registers are clocked within 8.6 ps of the top's mean, and at FF 9 to 22 ps after
+it, because the partition's tree shrinks less from SS to FF than the top's. The flat run reads the
+partitions with the partition flow's extraction, which leaves the via resistance out. When the first flat
+run (top run 3 with partition run 14) was repeated with sign-off's extraction, the clock arrivals moved by
+less than 1 ps (First flat timing run, Partition extraction).
 
 Reset
 -----
@@ -298,8 +302,8 @@ inverters that placement leaves between flip-flops, so they will change with a r
 Shift runs with ``scan_en`` high and ``clk`` at 10 ns (100 MHz), and every port then has a 3 ns input or
 output delay. The test enable of every clock gate is ``scan_en``, so all gated clocks run during shift.
 One load of the longest chain takes 16,768 cycles, 167.7 us. In the flat run the shift mode closes with
-+1,599.1 ps of setup at SS, from the lockup latch that ends chain 0 in ``u_part3`` to ``scan_out[0]``, and
-+4.9 ps of hold at FF. ``scan_en`` must be held at 0 in functional mode, where the constraints fix it by case
++1,587.7 ps of setup at SS, from the lockup latch that ends chain 0 in ``u_part3`` to ``scan_out[0]``, and
++6.6 ps of hold at FF. ``scan_en`` must be held at 0 in functional mode, where the constraints fix it by case
 analysis.
 
 Port budgets
@@ -346,7 +350,7 @@ must therefore drive each input at least as strongly and load each output no mor
 means a register or repeater close to the pin. Within the cycle the block keeps 487 ps for a ``vrf_`` path
 and 577 ps for an ``rt_`` path, before the 5% on-chip variation (Specification, Timing). In functional mode
 ``scan_out`` is cut by a false path, since the tester reads it only while ``scan_en`` is high. Sign-off of
-top run 4 reads the worst output at +146.6 ps of setup at SS and +49.2 ps of hold at FF, both on
+top run 7 reads the worst output at +145.3 ps of setup at SS and +53.5 ps of hold at FF, both on
 ``rt_step_out_beat``.
 
 The partitions' own port budgets are internal to the block (Port budgets).
@@ -364,8 +368,8 @@ same abstract models, and the partition and die outlines are built on them. The 
 These figures rest on the SRAM models and are estimates:
 
 * every slack on a path through a macro pin, at both levels and in the flat run, among them the block's
-  worst setup path (+12.3 ps in top run 4 and in the flat run), which ends at the write data pins of the
-  west spill bank
+  worst setup path (+11.4 ps in top run 7 and in the flat run), which ends at the write data pins of a
+  spill bank
 * the conflict-free operand latency of 8 cycles, whose edges 3 to 5 hold only if the paths through the
   macros close (Specification, Operand latency)
 * the power of both levels and every IR drop above
@@ -375,15 +379,25 @@ Partition timing model
 ----------------------
 
 At the top each partition is timed through its own Liberty view, which the partition flow writes from the
-routed partition and its extraction. The hand-off carries one view for each corner (SS, TT and FF) and
-each mode. The functional view is written with ``scan_en`` held at 0, so it has no arc at the scan inputs,
-and the shift view keeps the scan arcs.
+routed partition and its extraction, each corner in a session of its own and from constraints without a
+driving cell. The hand-off carries one view for each corner (SS, TT and FF) and each mode. The functional
+view is written with ``scan_en`` held at 0 and has no check at the scan inputs, because the flip-flop's
+scan data check keeps a default arc that case analysis does not remove, so the session disables the check
+of the four chain heads behind the scan inputs. The shift view keeps every scan arc.
 
-Top run 4 and its sign-off were timed through the earlier views, one for each corner, whose scan arcs carry
-no condition on ``scan_en``. For that reason the top's functional constraints of that run cut the scan
-links between the partitions and to ``scan_out`` by false paths, which rest on the scan link proof of the
-routed partition netlist (Top run 4 and its sign-off, Changes since run 3). The flat run does not use the
-views, and it closes in every place of the partition and in both modes.
+The top's flow and its sign-off read one view for each corner in both modes: the shift view, with the
+setup and hold checks of ``scan_in`` conditioned on ``scan_en`` (``flow/part/scan_arcs.py``). Functional
+mode holds ``scan_en`` at 0, which drops those checks, so the top's functional constraints need no false
+path on the scan links between the partitions. One exception stays: ``scan_out`` is cut in functional
+mode, because it follows the last lockup latch of each chain, which opens on the falling edge, and the
+tester reads it only while ``scan_en`` is high. Shift mode times it against its 3 ns budget. The scan link
+proof (``make scan-link-proof``) shows on the routed partition that every load of a scan input is a scan
+data pin enabled by ``scan_en``, which is what the condition and the functional view rest on. Flat timing,
+which reads the partition's netlist, disables the same 16 chain-head checks in functional mode.
+
+The top's flow closes its side of each partition port against the port budget (Port budgets, Set in
+force) through a budget view of the slow corner, in which each input's setup check and each output's clock
+to output are moved to what the budget leaves. That view serves the flow only.
 
 Hand-off views
 --------------
@@ -418,7 +432,7 @@ Not checked
 
 * The flat run timed SS and FF only, without slew, capacitance and fanout limits, pulse width or coupling.
   Each level's sign-off times the typical corner as well and checks slew, capacitance and pulse width
-  (the top through the partition's views). Top run 4 reads +206.6 ps of setup and +14.8 ps of hold at TT.
+  (the top through the partition's views). Top run 7 reads +185.6 ps of setup and +16.3 ps of hold at TT.
   Neither the Liberty nor the constraints limit fanout.
 * No crosstalk or signal integrity analysis was run at either level, and one set of RC rules serves the
   slow and the fast corner. In the flat run every partition copy reads the same extraction, made without

@@ -551,6 +551,32 @@ The SRAM rows are estimates. Hold into the SRAM pins needs 55 ps plus 8 ps of un
 
 Partition port budgets are not locked. They are derived from the floorplan as the wire length from each pin to its top register in the worst of the four contexts, written into the one partition constraint set and rebudgeted once from the first flat run with extracted parasitics (see Port budgets). Flat timing must close across both levels in all four placed contexts under that one constraint set.
 
+Known risks
+-----------
+
+The statement of work names four risks. Each is closed by a figure of the release layouts, partition run
+18 and top run 7, which ``make risk-paths`` reports (Known risks on the release layouts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - figure that closes it
+   * - the 512-bit operand return from the east column to the west pins, with a third of M6 reserved over
+       every partition
+     - worst setup slack at SS through each partition's return pins +163.0 (``u_part0``), +201.0
+       (``u_part1``), +184.6 (``u_part2``) and +231.7 ps (``u_part3``), +153.1 ps at the ``vrf_opr_rsp``
+       pins, and at least +17.4 ps of hold at FF on every leg, in the flat run; the M6 bands hold the top's
+       east-west wires over the partitions (``make targets``, M6 bands)
+   * - the bank-to-collector crossbar at full rate
+     - +221.8 ps at SS from an SRAM's read data through the crossbar into the collector (estimate)
+   * - the one-cycle compare of a returning t against the forwarded committed t
+     - +60.6 ps at SS into the compare's result register ``win_mask``, +63.0 ps from the forwarded t; the
+       testbench's collision test (back-to-back hit groups on one lane pair) exercises the forwarding
+   * - an operand read in at most 10 cycles without conflicts
+     - 8 cycles in the testbench's latency run, on the RTL and on the synthesized and routed partition
+       netlists in sign-off's gate-level runs
+
 Estimates
 ---------
 

@@ -352,6 +352,37 @@ fillers. The figures rest on the abstract SRAM models and are estimates.
      - 0
      - 12,698
      - 56.8%
+   * - 16
+     - 47,829
+     - final (flow)
+     - +19.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - 17
+     - 44,995
+     - final (flow)
+     - +15.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,456
+     - 56%
+   * - 18
+     - 44,995
+     - sign-off (SIGNOFF PASS)
+     - +31.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 12,384
+     - 55.8%
+
 
 Run 1 set the outline and the first placement, with port delays of a first guess. Run 2 took the
 first budget set of ``doc/budgets.rst`` on the same RTL. Runs 3 and 4 followed changes of the RTL, and
@@ -372,6 +403,10 @@ runs 9 to 14, and its layout went through the whole sign-off run. Figures marked
 overwritten by the next run.
 ``part_place_first.rst`` records runs 1 to 6 and ``part_equivalence_moving_rtl.rst`` the equivalence run
 that failed between them. ``part_route_first.rst`` records runs 7 to 14 and their sign-off, ``part_signoff_run15.rst`` run 15.
+
+Run 16 took the second port budget set and the per-mode timing views, run 17 added the regrouping of the
+scan chains by clock leaf, and run 18 is run 17's flow again in the release run from an empty folder, on
+commit 3182b99, with the same figures at every stage (``runs/release.rst``).
 
 Top runs
 --------
@@ -563,3 +598,38 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 106,495
+   * - 5
+     - 48,083
+     - final (flow, budget view)
+     - +8.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not kept
+   * - 6
+     - 43,381
+     - final (flow, budget view)
+     - +5.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 105,656
+   * - 7
+     - 43,381
+     - sign-off (SIGNOFF PASS)
+     - +11.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 105,656
+
+Run 5 is the top flow on the partition of run 16, with the second budget set, the view that conditions the
+scan checks on ``scan_en`` and the budget view at the slow corner, whose flow figures are against the
+budgets and so lower than the composed paths. Run 6 has the register tree and the trunk to the partitions
+and the scan chains regrouped by clock leaf, on the partition of run 17 (Top clock tree and the hold buffers
+it costs). Its netlist named the trunk's nets like their drivers, which the flat run refused, so only
+its flow figures are kept. Run 7 is run 6's flow with the trunk's nets renamed, in the release run from an
+empty folder on commit 3182b99, and it passed sign-off (``runs/release.rst``).

@@ -115,5 +115,9 @@ old tree and took the second budget set; run 6 has the new tree and the chains b
 On run 6 the partitions' registers sat -8.7 to +4.8 ps from the top's at SS on the routed wires, and
 +10.9 to +23.2 ps late at FF, where the partition's own tree is relatively slower than the top's. The
 hold buffers at the partition pins pay for that FF offset, on the paths from the top into a partition.
-Run 6's extraction named four trunk nets like their driving instances, which the flat timing refused
-(``Warning 1652`` on 1,434 lines), so its timing was not judged; the trunk's nets now take a suffix.
+Run 6 named the trunk's nets like their driving instances, which the flat timing refused in its
+parasitics (``Warning 1652`` on 1,434 lines), so its timing was not judged there. The trunk's nets now take
+a suffix, and the release run (top run 7) has the same layout otherwise. On it the flat run reads the
+partitions' registers at -8.6 to +6.3 ps from the top's mean at SS and the skew across both levels at
+36.1 ps, against 65.4 ps on top run 4 (Flat timing of the release layouts), and sign-off reads a port skew
+of 14.2 ps at worst, against 39.2 ps.
