@@ -112,6 +112,16 @@ the top's registers within 12 ps. A partition that is early gets a delay cell in
 tap. After detailed routing the balance is measured again on the extracted wires and mended once
 (``flow/top/balance.tcl``).
 
+On the release layouts (top run 7 with partition run 18) the flat run reads the top's registers at a
+mean of 447.9 ps at SS with 31.1 ps of skew, and the four partitions' registers at 439.3 to 454.2 ps, so
+the skew across both levels is 36.1 ps. The skew target of 15 ps bounds the builder's own tree. The clock
+sink report (``make top-clock-sinks``) finds the rest between the leaves of the gated branches, which the
+builder balances coarsely, most within the west spill slice (39.1 ps) and the step merge (28.7 ps), and
+at spill bank 0, whose hand-hung buffer copies its leaf's BUFx4 and arrives 24.3 ps after its driver's
+registers (Top clock tree and the hold buffers it costs).
+At FF the partitions' registers are 9 to 22 ps later than the top's, since the partition's own tree
+shrinks less from SS to FF.
+
 Once the tree stands, each scan chain segment is regrouped by clock leaf (``flow/scan_reorder.tcl``,
 also in the partition), because a hop between two leaves needs hold buffers at FF and a hop within
 one leaf almost never does.

@@ -21,6 +21,9 @@ HANDOFF_PART_VIEWS ?= $(PART)/views
 HANDOFF_TOP_DIR ?= $(TOP)/final
 HANDOFF_CONSTRAINTS ?= constraints
 
+# the layout runs that the views come from, as the run table names them
+HANDOFF_RUN ?= not named
+
 # a view is a corner and a mode, such as ss_func
 handoff_corner = $(word 1,$(subst _, ,$(1)))
 handoff_mode = $(word 2,$(subst _, ,$(1)))
@@ -130,7 +133,8 @@ $(HANDOFF_FLAT): $(HANDOFF)/flat/%: $(FLAT)/report.txt
 HANDOFF_FILES += $(HANDOFF_FLAT)
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py
-	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --records $(HANDOFF_RECORDS) --out $@ $(HANDOFF_FILES)
+	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --records $(HANDOFF_RECORDS) --run "$(HANDOFF_RUN)" \
+	  --out $@ $(HANDOFF_FILES)
 
 # The top is laid out in a second make, which finds the partition's views that the first one wrote. Copies
 # given on the command line are taken as they are.

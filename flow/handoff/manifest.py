@@ -14,7 +14,7 @@ VIEWS = {
     ".lib": "timing model",
     ".sdc": "constraints",
 }
-COLUMNS = ["file", "level", "view", "corner", "mode", "made", "commit", "tree", "step", "sha256"]
+COLUMNS = ["file", "level", "view", "corner", "mode", "run", "made", "commit", "tree", "step", "sha256"]
 
 
 def checksum(path):
@@ -29,6 +29,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--records", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--run", required=True, help="the layout runs that the files come from")
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
 
@@ -64,12 +65,12 @@ for relative in sorted(listed):
             corner = "ss tt ff (the kit's one extraction corner)"
     else:
         sys.exit(f"manifest: {relative} is no view that the hand-off knows")
-    rows.append([relative, level, view, corner, mode, made, commit, tree, step,
+    rows.append([relative, level, view, corner, mode, args.run, made, commit, tree, step,
                  checksum(os.path.join(args.handoff, relative))])
 
 with open(args.out, "w") as file:
     file.write("\t".join(COLUMNS) + "\n")
     for row in rows:
         file.write("\t".join(row) + "\n")
-commits = sorted({row[6][:7] + (" (modified)" if row[7] != "clean" else "") for row in rows})
+commits = sorted({row[7][:7] + (" (modified)" if row[8] != "clean" else "") for row in rows})
 print(f"manifest: {len(rows)} files, made at {', '.join(commits)}")
