@@ -283,11 +283,16 @@ Hold across the boundary
 ------------------------
 
 The top fixes the hold of every path across the boundary, in both directions, against the hold checks of
-the partition's timing view at the fast corner. The partition adds no hold buffer for the top:
+the partition's timing view at the fast corner. The partition pads only its own paths, against this
+contract:
 
-* Its inputs take a minimum delay of 20 ps after the mean clock arrival at its registers. The top's
-  registers are clocked within 15 ps of the partitions' (Floorplan, Clock tree), and its fastest boundary
-  path, a register's clock to output at FF and one repeater, takes more than 35 ps.
+* Its inputs take a minimum delay of 20 ps after the mean clock arrival at its registers. At SS the top's
+  registers are clocked within 9 ps of the partitions' (Floorplan, Clock tree), and its fastest boundary
+  path, a register's clock to output at FF and one repeater, takes more than 35 ps. At FF the top's
+  registers lead the partitions' by 9 to 22 ps, which the comment in the constraints does not count, so
+  there the 20 ps rest on the top's hold repair against the partition's view. The flat run confirms them:
+  the worst hold through a partition input is +44.3 ps (``step_in`` into ``u_part1``), the worse of SS
+  and FF.
 * Its outputs take a minimum delay of 0 ps, which every register's clock to output meets.
 
 In shift mode every port takes 0 ps. The scan links between partitions leave each lockup latch half a

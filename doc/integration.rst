@@ -273,11 +273,12 @@ Every flip-flop is a scan flip-flop, and the block has four chains. Top chain ``
 through the top's own segment and a lockup latch on the top's clock, then through chain ``k`` of
 ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn to ``scan_out[k]``. Each partition chain ends
 in a lockup latch on that partition's clock, so the next segment takes the bit half a cycle later. The
-lengths and the polarity below come from the flush of the routed netlists of partition run 15 and top run 4
-(Scan flush and reset check, Routed netlists). They depend on the stitching by location and on the
-inverters that placement leaves between flip-flops, so they will change with a rebuild.
+lengths and the polarity below come from the flush of the routed netlists of partition run 18 and top run 7
+(``make part-scan-flush top-scan-flush``). The chains are stitched by location and then regrouped by clock
+leaf, and the polarity depends on the inverters that placement leaves between flip-flops, so it can change
+with a rebuild.
 
-.. list-table:: Chains (partition run 15 in top run 4)
+.. list-table:: Chains (partition run 18 in top run 7)
    :header-rows: 1
 
    * - chain
