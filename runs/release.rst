@@ -95,7 +95,7 @@ project's own checkout compares it (``make ci``).
      - 27 of 30
      - 27 of 30
 
-The top's setup margin is held by the west spill slice's write mask into its bank's write data pins, through
+The top's setup margin is held by the east spill slice's write mask into its bank's write data pins, through
 the hold buffers that the bank's hold time needs. Its hold margin is held by a scan hop between two slots of
 a spill slice at FF. The top's two exceptions are the case analysis on ``scan_en`` and the false path to
 ``scan_out``, each with its reason. The false paths on the scan links between the partitions are gone.
@@ -104,16 +104,35 @@ Own checks
 ----------
 
 The own checks of ``make signoff`` then stopped on two classes, each fixed at its cause in a later commit
-that changes no layout input, and were run again on the same layouts (``runs/release_checks.rst``):
+that changes no layout input, and were run again on the same layouts:
 
 * Flat timing timed the scan data pins of the 16 chain heads in functional mode and missed by up to
   121 ps. The flat run now disables those checks as the partition's functional view does (Flat timing of
   the release layouts).
 * The clock sink report looked the partition's cell up by a library name that the view which both modes
-  read does not carry, and stopped. It now takes the one ``tsb_part`` cell of the loaded libraries.
+  read does not carry, and stopped. It now takes the one ``tsb_part`` cell of the loaded libraries. That
+  view keeps the library name of the shift view that it is made from (``tsb_part_ss_shift`` in
+  ``tsb_part_ss.lib``), which nothing else reads.
+
+The second round ran every own check of ``make signoff`` with ``make -k -j4`` in 27 minutes, and all
+passed: the floorplan and layout targets with their planted faults (``targets: all met``, 24 planted
+faults refused), flat timing in the four sessions and its five planted faults, the scan flush through every
+chain of both routed levels (four chains of 16,764 to 16,768 flip-flops through the top, 67,060 in all),
+the reset x-check with its planted faults, the scan link proof, the cell classes with their test, and the
+clock sink report. ``make ci`` also passed in a clean clone of commit faba151 with an empty ``HOME``, in
+27 minutes on four threads.
 
 Release bars
 ------------
 
-After the record, ``signoff run --release`` was started for the partition on the same clone and layouts
-(``runs/release_checks.rst`` gives its verdict).
+After the record, ``signoff run --release`` was run for each level on the same clone and layouts, with its
+own output folder, one level at a time. A release run compares its figures with the record and lets
+nothing stay open::
+
+  signoff run signoff/tsb_part.toml -j 8 --release --out build/signoff_release/tsb_part
+  SIGNOFF PASS tsb_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  signoff run signoff/tsb_top.toml -j 10 --release --out build/signoff_release/tsb_top
+  SIGNOFF PASS tsb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The partition's run took 40 minutes and the top's 53. Release 1.0 is tagged ``v1.0`` on commit 3182b99.
