@@ -86,7 +86,7 @@ set port [lindex [get_property $clock sources] 0]
 set port_name [get_full_name $port]
 set arrival_pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} [get_property $clock name]]
 
-# helpers
+# units and names
 proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
