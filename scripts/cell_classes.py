@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# usage: cell_classes.py --top MODULE --synth SYNTH.v --lef LEF... [--partition MASTER] --netlist [LABEL=]NETLIST...
-# with the routed netlist last
+# usage: cell_classes.py --top MODULE --synth SYNTH.v --lef LEF... [--partition MASTER] [--liberty LIB...]
+#   --netlist [LABEL=]NETLIST... with the routed netlist last
 import argparse
 import collections
 import re
@@ -18,6 +18,9 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 DELAY_CELL = re.compile(r"^(BUF|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
 DFF = re.compile(r"^DFF")
+LATCH = re.compile(r"^(DLL|DHL)")
+CLOCK_GATE = re.compile(r"^ICG")
+SRAM_PINS = [("addr_in", "address"), ("wd_in", "write data"), ("we_in", "write enable"), ("ce_in", "chip enable")]
 
 # names that the flow scripts and the repair commands give the cells they add
 ADDED = [
@@ -406,6 +409,119 @@ class Level:
             return "hold_port", None
         return "hold_inside", None
 
+    def sequential(self, name):
+        master = self.netlist.instances[name][0]
+        if master in self.partitions or not standard(self.lefs, master, self.netlist.path):
+            return True
+        return any(pattern.match(master) for pattern in (SCAN_FLOP, DFF, LATCH, CLOCK_GATE))
+
+    # timing endpoints past a chain end, forward through combinational cells
+    def endpoints(self, end):
+        found = set()
+        queue = [end]
+        seen = set()
+        while queue:
+            end = queue.pop()
+            if end[0] is None or self.sequential(end[0]):
+                found.add(end)
+                continue
+            for bit in self.outputs[end[0]]:
+                if bit not in seen:
+                    seen.add(bit)
+                    queue.extend(self.loads.get(bit, ()))
+        return found
+
+    def endpoint_kind(self, end):
+        name, pin = end
+        if self.scan_end(end) or (name is not None and pin == "SE") or (self.partition_pin(end) and pin == "scan_en"):
+            return "scan"
+        if name is None:
+            return "output_port"
+        master = self.netlist.instances[name][0]
+        group = re.sub(r"\[\d+\]$", "", pin)
+        if master in self.partitions:
+            return "partition_input" if group != "clk" else None
+        if not standard(self.lefs, master, self.netlist.path):
+            return ("sram", master, group) if group in dict(SRAM_PINS) else None
+        if CLOCK_GATE.match(master) and pin == "ENA":
+            return "clock_gate"
+        if (SCAN_FLOP.match(master) or DFF.match(master)) and pin == "D":
+            return "register"
+        return None
+
+    # driver of a scan chain, backward through buffers and inverters
+    def launch(self, source):
+        seen = set()
+        while source is not None and source[0] is not None and source[0] not in seen:
+            seen.add(source[0])
+            if self.sequential(source[0]) or len(self.inputs[source[0]]) != 1:
+                return source
+            source = self.driver.get(self.inputs[source[0]][0])
+        return source
+
+    # A chain whose endpoints are all scan pins is a scan chain. Any other chain takes the first class in
+    # the order of endpoint_rows that its endpoints or its start give.
+    def endpoint_class(self, name):
+        start = self.start(name)
+        ends = set()
+        for end in self.ends(name):
+            ends |= self.endpoints(end)
+        kinds = {}
+        for end in sorted(ends, key=lambda end: (end[0] or "", end[1])):
+            kind = self.endpoint_kind(end)
+            if kind is None:
+                return None, None, f"reaches {self.show(end)}, which is no endpoint of a class"
+            pins = kinds.setdefault(kind, set())
+            if end[0] is not None:
+                pins.add((self.netlist.instances[end[0]][0], re.sub(r"\[\d+\]$", "", end[1])))
+        if not kinds:
+            return None, None, "reaches no endpoint"
+        if set(kinds) == {"scan"}:
+            launch = self.launch(start)
+            if any(end is not None and (end[0] is None or self.partition_pin(end)) for end in [launch] + list(ends)):
+                return "scan_boundary", kinds, None
+            master = self.netlist.instances[launch[0]][0] if launch else ""
+            if any(pattern.match(master) for pattern in (SCAN_FLOP, DFF, LATCH)):
+                return "scan", kinds, None
+            return None, None, f"is a scan chain that {self.show(start)} launches, which is no register"
+        srams = sorted((kind for kind in kinds if isinstance(kind, tuple)), key=sram_order)
+        if srams:
+            return srams[0], kinds, None
+        for kind in ("partition_input", "output_port"):
+            if kind in kinds:
+                return kind, kinds, None
+        if self.partition_pin(start):
+            return "partition_output", kinds, None
+        if start[0] is None:
+            return "input_port", kinds, None
+        return ("clock_gate" if "clock_gate" in kinds else "register"), kinds, None
+
+
+def sram_order(kind):
+    return kind[1], [pin for pin, label in SRAM_PINS].index(kind[2])
+
+
+# hold buffers by endpoint class, and the pins with a library hold check that each class reaches
+class Endpoints:
+    def __init__(self):
+        self.counts = collections.Counter()
+        self.misfits = []
+        self.pins = collections.defaultdict(set)
+        self.mixed = collections.Counter()
+        self.macros = set()
+
+    def add(self, level, name, master):
+        key, kinds, reason = level.endpoint_class(name)
+        if key is None:
+            self.misfits.append(f"{name} ({master}) {reason}")
+            return
+        self.counts[key] += 1
+        for kind, pins in kinds.items():
+            if kind == key or key not in kinds:
+                self.pins[key] |= {pin for pin in pins if pin[0] not in level.partitions}
+        if len(kinds) > 1:
+            self.mixed[frozenset(kinds)] += 1
+
 
 def standard(lefs, master, path):
     cell = lefs.get(master)
@@ -419,10 +535,13 @@ def classify(netlist, synth, lefs, partitions):
     counts = collections.Counter()
     misfits = []
     added = set()
+    endpoints = Endpoints()
     for name, (master, pins) in netlist.instances.items():
         if not standard(lefs, master, netlist.path):
             if synth.get(name) != master:
                 misfits.append(f"{name} ({master}) is a macro that synthesis did not place")
+            if master not in partitions:
+                endpoints.macros.add(master)
             counts["macros"] += 1
             continue
         kind = lefs[master]["class"]
@@ -448,6 +567,7 @@ def classify(netlist, synth, lefs, partitions):
             if key is None:
                 misfits.append(f"{name} ({master}) {reason}")
                 continue
+            endpoints.add(level, name, master)
         if key is None:
             misfits.append(f"{name} ({master}) fits no class")
             continue
@@ -466,7 +586,7 @@ def classify(netlist, synth, lefs, partitions):
             counts["removed_buffer"] += 1
         else:
             counts["removed_logic"] += 1
-    return counts, misfits, added
+    return counts, misfits, added, endpoints
 
 
 def rows_for(partitions, top):
@@ -502,16 +622,82 @@ def rows_for(partitions, top):
     return rows
 
 
-def table(lines, columns):
+def endpoint_rows(partitions, macros):
+    boundary = "at ports or partition pins" if partitions else "at ports"
+    rows = []
+    for master in sorted(macros):
+        for pin, label in SRAM_PINS:
+            rows.append((("sram", master, pin), f"{master} {label} ({pin})", "macro hold, typical view only"))
+    if partitions:
+        rows.append(("partition_input", "partition inputs", "clock skew to the partitions at FF"))
+    rows.append(("output_port", "output ports", "minimum output delay"))
+    if partitions:
+        rows.append(("partition_output", "partition outputs", "clock skew from the partitions at FF"))
+    rows += [
+        ("input_port", "input ports", "minimum input delay"),
+        ("clock_gate", "clock gate enables", "clock gate hold at FF"),
+        ("register", "register data inputs", "flip-flop hold at FF"),
+        ("scan", "scan shift hops", "clock skew between leaves at FF"),
+        ("scan_boundary", f"scan shift {boundary}", "minimum delays in shift mode"),
+    ]
+    return rows
+
+
+# range of the hold checks of the wanted (cell, pin) pairs, in ps
+def read_holds(paths, wanted):
+    element = re.compile(r"/\*.*?\*/|(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*\"?([^;\"]*?)\"?\s*;"
+                         r"|values\s*\(([^()]*)\)", re.S)
+    found = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        scale = None
+        groups = []
+        hold = False
+        for match in element.finditer(text):
+            group, name, attribute, value, values = match.groups()
+            if group:
+                groups.append((group, name.strip().strip('"')))
+            elif match.group(0) == "}":
+                if groups and groups.pop()[0] == "timing":
+                    hold = False
+            elif attribute == "time_unit":
+                unit = re.fullmatch(r"(\d+)(ps|ns)", value.strip())
+                if not unit:
+                    fail(f"{path}: time unit {value} not understood")
+                scale = int(unit.group(1)) * (1000 if unit.group(2) == "ns" else 1)
+            elif attribute == "timing_type":
+                hold = value.strip().startswith("hold_")
+            elif values is not None and hold:
+                names = dict(groups)
+                pin = names.get("pin") or names.get("bus")
+                if (names.get("cell"), pin) not in wanted:
+                    continue
+                if scale is None:
+                    fail(f"{path}: no time unit ahead of the cell {names['cell']}")
+                numbers = [float(number) * scale for number in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", values)]
+                low, high = found.get((names["cell"], pin), (min(numbers), max(numbers)))
+                found[(names["cell"], pin)] = (min(low, *numbers), max(high, *numbers))
+    missing = sorted(wanted - set(found))
+    if missing:
+        fail("no hold check in the Liberty files for " + ", ".join(f"{master}/{pin}" for master, pin in missing[:5]))
+    return found
+
+
+# columns from text on are left aligned
+def table(lines, columns, text=None):
     widths = [max(len(str(line[i])) for line in lines if line) for i in range(columns)]
-    text = []
+    output = []
     for line in lines:
         if not line:
-            text.append("")
+            output.append("")
             continue
-        cells = [str(line[0]).ljust(widths[0])] + [str(cell).rjust(width) for cell, width in zip(line[1:], widths[1:])]
-        text.append("  ".join(cells).rstrip())
-    return "\n".join(text)
+        cells = [str(cell).ljust(width) if index == 0 or index >= (text or columns) else str(cell).rjust(width)
+                 for index, (cell, width) in enumerate(zip(line, widths))]
+        output.append("  ".join(cells).rstrip())
+    return "\n".join(output)
 
 
 def main():
@@ -520,6 +706,7 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--lef", nargs="+", action="extend", required=True)
     parser.add_argument("--partition", action="append", default=[])
+    parser.add_argument("--liberty", nargs="+", action="extend", default=[])
     parser.add_argument("--netlist", nargs="+", action="extend", required=True)
     options = parser.parse_args()
     began = time.monotonic()
@@ -533,15 +720,17 @@ def main():
 
     stages = []
     flow_cells = []
+    endpoints = []
     for argument in options.netlist:
         label, _, path = argument.rpartition("=")
         netlist = Netlist(path, options.top, label or path.rsplit("/", 1)[-1].removesuffix(".v"))
-        counts, misfits, added = classify(netlist, synth, lefs, set(options.partition))
+        counts, misfits, added, found = classify(netlist, synth, lefs, set(options.partition))
         for partition in options.partition:
             if not any(master == partition for master, pins in netlist.instances.values()):
                 fail(f"{path}: no instance of partition {partition}")
         stages.append((netlist, counts, misfits))
         flow_cells.append(added)
+        endpoints.append(found)
         last = set(netlist.instances)
         netlist.instances = None
 
@@ -585,6 +774,34 @@ def main():
     print()
     print(table(lines, len(header)))
 
+    # hold buffers by the endpoints that their chains reach
+    macros = set().union(*(found.macros for found in endpoints))
+    endpoint_lines = [["hold buffers by endpoint"] + header[1:] + (["library hold, ps"] if options.liberty else [])
+                      + ["set by"]]
+    holds = read_holds(options.liberty, set().union(*endpoints[-1].pins.values())) if options.liberty else {}
+    for key, label, reason in endpoint_rows(options.partition, macros):
+        line = [label] + [found.counts[key] for found in endpoints]
+        if options.liberty:
+            ranges = [holds[pin] for pin in endpoints[-1].pins[key]]
+            low = min((low for low, high in ranges), default=None)
+            high = max((high for low, high in ranges), default=None)
+            line.append("-" if low is None else f"{low:.1f}" if low == high else f"{low:.1f} to {high:.1f}")
+        endpoint_lines.append(line + [reason])
+    blank = [""] * (len(endpoint_lines[0]) - len(stages) - 1)
+    hold_keys = [key for key, label in rows if key.startswith("hold_")]
+    hold_totals = [sum(counts[key] for key in hold_keys) for netlist, counts, misfits in stages]
+    endpoint_totals = [sum(found.counts.values()) for found in endpoints]
+    endpoint_lines.append(["fits no endpoint class"] + [len(found.misfits) for found in endpoints] + blank)
+    endpoint_lines.append(["hold buffers"] + endpoint_totals + blank)
+    endpoint_lines.append(["hold buffers in the cell classes"] + hold_totals + blank)
+    endpoint_lines.append(["reach more than one class"] + [sum(found.mixed.values()) for found in endpoints] + blank)
+    print()
+    print(table(endpoint_lines, len(endpoint_lines[0]), text=len(endpoint_lines[0]) - 1))
+    labels = {key: label for key, label, reason in endpoint_rows(options.partition, macros)}
+    labels["scan"] = "scan pins"
+    for kinds, count in sorted(endpoints[-1].mixed.items(), key=lambda item: -item[1]):
+        print(f"  {stages[-1][0].label}, {count} reach " + " and ".join(sorted(labels[kind] for kind in kinds)))
+
     # the account must close exactly in every column
     faults = []
     for (netlist, counts, misfits), total, count in zip(stages, totals, added):
@@ -599,12 +816,24 @@ def main():
             faults.append(f"{netlist.label}: {misfit}")
         if len(misfits) > 20:
             faults.append(f"{netlist.label}: {len(misfits) - 20} more cells fit no class")
+    for (netlist, counts, misfits), found, total, hold_total in zip(stages, endpoints, endpoint_totals, hold_totals):
+        for misfit in found.misfits[:20]:
+            faults.append(f"{netlist.label}: {misfit}")
+        if len(found.misfits) > 20:
+            faults.append(f"{netlist.label}: {len(found.misfits) - 20} more hold buffers fit no endpoint class")
+        if total != hold_total:
+            faults.append(f"{netlist.label}: {total} hold buffers by endpoint against {hold_total} in the cell classes")
     print(f"cell_classes: {len(stages) + 1} netlists read in {time.monotonic() - began:.1f} s", file=sys.stderr)
     misfit_count = sum(len(misfits) for netlist, counts, misfits in stages)
+    endpoint_misfits = sum(len(found.misfits) for found in endpoints)
     if faults:
         for fault in faults:
             print(f"cell_classes: {fault}", file=sys.stderr)
-        fail(f"{misfit_count} cells fit no class" if misfit_count else "the account does not close")
+        if misfit_count:
+            fail(f"{misfit_count} cells fit no class")
+        if endpoint_misfits:
+            fail(f"{endpoint_misfits} of {sum(hold_totals)} hold buffers fit no endpoint class")
+        fail("the account does not close")
 
 
 if __name__ == "__main__":
