@@ -147,17 +147,17 @@ part-function:
 top-function:
 	signoff run signoff/tsb_top.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(BUILD)/function/tsb_top
 
-# clock tree with the srams hung on the register tree, then setup and hold repair in both modes
+# clock tree with the srams clocked ahead of their registers, then setup and hold repair in both modes
 PART_SHIFT_SDC := constraints/tsb_part_shift.sdc
 PART_STAGE = SHIFT_SDC_FILE=$(PART_SHIFT_SDC)
 $(PART)/keys/cts.key: $(PART)/place.odb constraints/tsb_part.sdc $(PART_SHIFT_SDC) $(LAYOUT_COMMON) \
-  flow/part/scenes.tcl flow/part/cts.tcl flow/scan_reorder.tcl FORCE
+  flow/part/scenes.tcl flow/part/cts.tcl flow/bank_clocks.tcl flow/scan_reorder.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(PART)/cts.odb: $(PART)/keys/cts.key
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(PART_STAGE) PLACED_DB=$(PART)/place.odb $(LAYOUT) flow/part/cts.tcl > $(@D)/logs/cts.log 2>&1 \
 	  || { tail -20 $(@D)/logs/cts.log; exit 1; }
-	grep -E '^(timing|cts):' $(@D)/logs/cts.log
+	grep -E '^(timing|cts|bank clocks):' $(@D)/logs/cts.log
 	scripts/cell_counts.sh $(PART)/cts.v | tee $(@D)/reports/cts_counts.txt
 $(PART)/cts.def $(PART)/cts.v: $(PART)/cts.odb
 
@@ -193,16 +193,20 @@ $(PART)/eco.odb: $(PART)/keys/eco.key
 	scripts/cell_counts.sh $(PART)/eco.v | tee $(@D)/reports/eco_counts.txt
 $(PART)/eco.def $(PART)/eco.v: $(PART)/eco.odb
 
-# fillers, the final database, DEF, netlist and parasitics
+# fillers, the final database, DEF and netlist, and parasitics with the cut resistances
 PART_FINAL := $(PART)/final
 $(PART)/keys/final.key: $(PART)/eco.odb constraints/tsb_part.sdc $(PART_SHIFT_SDC) $(LAYOUT_COMMON) \
-  flow/part/scenes.tcl flow/part/final.tcl FORCE
+  flow/part/scenes.tcl flow/part/final.tcl flow/part/final_timing.tcl flow/bank_clocks.tcl flow/spef.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(PART_FINAL)/tsb_part.odb: $(PART)/keys/final.key
 	@mkdir -p $(@D)
 	$(PART_STAGE) RESULTS_DIR=$(@D) ECO_DB=$(PART)/eco.odb $(LAYOUT) flow/part/final.tcl > $(PART)/logs/final.log 2>&1 \
 	  || { tail -20 $(PART)/logs/final.log; exit 1; }
-	grep -E '^timing:' $(PART)/logs/final.log
+	MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" LAYOUT_DEF=$(@D)/tsb_part.def SPEF_OUT=$(@D)/tsb_part.spef \
+	  $(OPENROAD) -exit flow/spef.tcl > $(PART)/logs/final_spef.log 2>&1 || { tail -20 $(PART)/logs/final_spef.log; exit 1; }
+	$(PART_STAGE) FINAL_DB=$@ FINAL_SPEF=$(@D)/tsb_part.spef $(LAYOUT) flow/part/final_timing.tcl \
+	  > $(PART)/logs/final_timing.log 2>&1 || { tail -20 $(PART)/logs/final_timing.log; exit 1; }
+	grep -E '^(timing|bank clocks):' $(PART)/logs/final_timing.log
 $(PART_FINAL)/tsb_part.def $(PART_FINAL)/tsb_part.v $(PART_FINAL)/tsb_part.spef: $(PART_FINAL)/tsb_part.odb
 
 # the stream, with the kit's cell layouts merged in and the srams as black boxes

@@ -67,7 +67,7 @@ $(HANDOFF_PART_COPIES) $(HANDOFF_TOP_COPIES):
 
 # parasitics of each level from its routed DEF, the top's with the partition's abstract. The kit has one
 # set of extraction rules, so one file serves every corner.
-HANDOFF_SPEF_SCRIPT := flow/top/spef.tcl
+HANDOFF_SPEF_SCRIPT := flow/spef.tcl
 $(HANDOFF_PART)/tsb_part.spef: $(HANDOFF_PART_DIR)/tsb_part.def $(HANDOFF_SPEF_SCRIPT)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" LAYOUT_DEF=$< SPEF_OUT=$@ \

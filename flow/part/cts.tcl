@@ -7,6 +7,7 @@ read_scene_libraries
 read_db $::env(PLACED_DB)
 read_modes
 define_scenes
+source $flow/bank_clocks.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
@@ -45,10 +46,10 @@ puts "cts: $port_buffers ports get a buffer and $kept_buffers keep theirs, with 
 
 # the srams leave the tree while it is built, since the builder would give them a tree of their own that
 # arrives far ahead of the registers
-set srams {}
+set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
+    lappend banks $inst
     [$inst findITerm clk] disconnect
   }
 }
@@ -98,45 +99,19 @@ proc net_driver {net} {
   error "cts: net [$net getName] has no driver"
 }
 
-# each sram hangs on a buffer of its own beside its clock pin, fed by the net that feeds the nearest
-# ungated leaf buffer, so that it is clocked with the registers around it
+# The banks are clocked ahead of the registers that drive them (Floorplan, Clock tree). Their inputs have
+# over 500 ps of setup room at SS, and their read data gains what the lead takes.
 set leaves [ungated_leaves [[$block findBTerm clk] getNet]]
 if {![llength $leaves]} {
   error "cts: the clock reaches no register through buffers alone"
 }
-set index 0
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [[net_driver $leaf] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set leaf_buffer [net_driver $nearest]
-  set feed [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # beside the pin, on the logic side of the macro's halo
-  set macro_box [$sram getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set offset [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
-  $buffer setLocation [expr {$pin_x + $side * $offset}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s hangs on %s, fed like %s" [$sram getName] [$buffer getName] [$leaf_buffer getName]]
-  incr index
-}
+set bank_lead_fast 30.0
+set bank_lead_slow_limit 150.0
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+hang_banks $banks $leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sram_clock $bank_lead_fast \
+  $bank_lead_slow_limit [expr {$macro_halo + 0.5}]
 global_connect
 
 # scan chains regrouped by clock leaf, ahead of the hold repair
@@ -167,6 +142,7 @@ estimate_parasitics -placement
 read_modes
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
+report_bank_clocks cts {func_fast func_slow}
 report_cts -out_file $reports/cts_tree.txt
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
   > $reports/cts_setup_paths.txt

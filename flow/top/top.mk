@@ -60,13 +60,14 @@ TOP_MODES := constraints/tsb_top.sdc $(TOP_SHIFT_SDC) flow/top/scenes.tcl
 
 # clock tree of the top's registers and the spill banks against the partitions' insertion delay, then
 # setup and hold repair at the slow corner
-$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/cts.tcl flow/scan_reorder.tcl FORCE
+$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW) flow/top/cts.tcl \
+  flow/bank_clocks.tcl flow/scan_reorder.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/cts.odb: $(TOP)/keys/cts.key
 	@mkdir -p $(@D)/logs
 	$(TOP_STAGE) SCAN_DB=$(TOP)/scan.odb $(LAYOUT) flow/top/cts.tcl > $(@D)/logs/cts.log 2>&1 \
 	  || { tail -20 $(@D)/logs/cts.log; exit 1; }
-	grep -E '^(timing|cts|views|balance):' $(@D)/logs/cts.log
+	grep -E '^(timing|cts|views|balance|bank clocks):' $(@D)/logs/cts.log
 $(TOP)/cts.def $(TOP)/cts.v: $(TOP)/cts.odb
 
 # global route through the channel, over the spill banks and in the partitions' M6 bands, with repair on
@@ -100,10 +101,10 @@ $(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
 # parasitics of a routed stage as sign-off extracts them, which every later timing decision reads
 TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(TOP_PART_LEF)
 .PRECIOUS: $(TOP)/keys/%_spef.key
-$(TOP)/keys/%_spef.key: $(TOP)/%.def $(TOP_PART_LEF) flow/top/spef.tcl FORCE
+$(TOP)/keys/%_spef.key: $(TOP)/%.def $(TOP_PART_LEF) flow/spef.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(shell openroad -version 2>/dev/null) $(KIT_SETTINGS) $(TOP_MACROS)
 $(TOP)/%.spef: $(TOP)/keys/%_spef.key
-	MACRO_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP)/$*.def SPEF_OUT=$@ $(OPENROAD) -exit flow/top/spef.tcl \
+	MACRO_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP)/$*.def SPEF_OUT=$@ $(OPENROAD) -exit flow/spef.tcl \
 	  > $(TOP)/logs/$*_spef.log 2>&1 || { tail -20 $(TOP)/logs/$*_spef.log; exit 1; }
 
 # clock balance between the top's registers and the partitions' on extracted wires

@@ -1,0 +1,160 @@
+# Clock schedule of the SRAM banks. Every bank is clocked ahead of the registers that drive it, so that
+# the macro's 50 ps hold is met by the clock instead of by buffers on each address, data and enable pin.
+# A bank hangs on a buffer beside its clock pin, fed from the net above the nearest leaf buffer that gives
+# at least the lead asked for at FF, and no more than the setup room allows at SS. The derivation is in
+# the floorplan document (Clock tree, SRAM banks).
+
+# clock arrival at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "bank clocks: no rising clock arrival at $pin in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc bank_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# the timer's cell of a bank, whose name has no escapes
+proc bank_cell {bank} {
+  set name [string map {\\ {}} [$bank getName]]
+  foreach cell [get_cells -quiet -filter "ref_name == [[$bank getMaster] getName]" *] {
+    if {[get_full_name $cell] eq $name} { return $cell }
+  }
+  error "bank clocks: the timer has no cell $name"
+}
+
+proc bank_pin {bank name} {
+  foreach pin [get_pins -of_objects [bank_cell $bank]] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  error "bank clocks: [$bank getName] has no pin $name"
+}
+
+# clock pins of the registers whose outputs reach the bank's inputs
+proc bank_launch_clocks {bank} {
+  set name [$bank getName]
+  set inputs {}
+  foreach pin [get_pins -of_objects [bank_cell $bank]] {
+    if {[regexp {^(addr_in|wd_in|we_in|ce_in)} [get_property $pin lib_pin_name]]} { lappend inputs $pin }
+  }
+  if {![llength $inputs]} {
+    error "bank clocks: $name has no address, data or enable pins"
+  }
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    if {[regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend clocks $pin
+    }
+  }
+  if {![llength $clocks]} {
+    error "bank clocks: no register drives $name"
+  }
+  return $clocks
+}
+
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# lead of a bank's clock over the mean clock of its launching registers, at each corner
+proc bank_leads {bank launch} {
+  set pin [bank_pin $bank clk]
+  lmap scene {func_fast func_slow} {
+    expr {[mean_arrival $launch $scene] - [clock_arrival $pin $scene]}
+  }
+}
+
+# Each bank gets its own buffer, tried on the feeds above its nearest leaf buffer from the leaf upwards,
+# until the lead at FF reaches lead_fast. A feed whose lead at SS passes lead_slow_limit is not taken.
+proc hang_banks {banks leaves buffer_master name_prefix lead_fast lead_slow_limit place_offset} {
+  set block [ord::get_db_block]
+  set index 0
+  set placed {}
+  foreach bank $banks {
+    set pin [$bank findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign [[bank_net_driver $leaf] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+
+    # feeds from the nearest leaf buffer up to the root of the tree
+    set feeds {}
+    set driver [bank_net_driver $best]
+    while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set feed [[$driver findITerm A] getNet]
+      lappend feeds $feed
+      set driver [bank_net_driver $feed]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master ${name_prefix}_buffer_$index]
+    set net [odb::dbNet_create $block ${name_prefix}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set macro_box [$bank getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * [ord::microns_to_dbu $place_offset]}] $pin_y
+    $buffer setPlacementStatus PLACED
+
+    set launch [bank_launch_clocks $bank]
+    set chosen ""
+    foreach feed $feeds {
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      lassign [bank_leads $bank $launch] fast slow
+      if {$slow > $lead_slow_limit && $chosen ne ""} {
+        [$buffer findITerm A] disconnect
+        break
+      }
+      set chosen [list $feed $fast $slow]
+      if {$fast >= $lead_fast} break
+      [$buffer findITerm A] disconnect
+    }
+    lassign $chosen feed fast slow
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+      [$buffer findITerm A] connect $feed
+    }
+    puts [format "bank clocks: %s on %s fed from %s, %d launching registers, lead %.1f ps at FF, %.1f ps at SS" \
+      [$bank getName] [$buffer getName] [$feed getName] [llength $launch] $fast $slow]
+    if {$fast < $lead_fast} {
+      puts [format "bank clocks: %s falls %.1f ps short of the %.1f ps lead at FF" [$bank getName] \
+        [expr {$lead_fast - $fast}] $lead_fast]
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
+# each bank's clock against its launching registers and against the mean of all registers, after the
+# tree, the repairs or the routing
+proc report_bank_clocks {stage scenes} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "tsb_part"} continue
+    set pin [bank_pin $inst clk]
+    set launch [bank_launch_clocks $inst]
+    foreach scene $scenes {
+      set bank [clock_arrival $pin $scene]
+      set registers [mean_arrival $launch $scene]
+      puts [format "bank clocks: %s %s %s at %.1f ps, its launching registers at %.1f ps, lead %.1f ps" \
+        $stage $scene [$inst getName] $bank $registers [expr {$registers - $bank}]]
+    }
+  }
+}
