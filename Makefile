@@ -364,6 +364,7 @@ include flow/targets.mk
 include flow/flat.mk
 include flow/risks.mk
 include flow/cells.mk
+include flow/repairs.mk
 include flow/clocks.mk
 include flow/handoff.mk
 
