@@ -260,6 +260,10 @@ $(MODE_VIEWS): $(PART)/views/tsb_part_%.lib: $(PART)/keys/views.key
 	  || { tail -20 $(PART)/logs/timing_model_$*.log; exit 1; }
 	grep '^timing_model:' $(PART)/logs/timing_model_$*.log
 
+# the registers' mean insertion delay of each corner, written by the session of its shift view
+$(PART)/views/tsb_part_%.latency: $(PART)/views/tsb_part_%_shift.lib
+	test -s $@
+
 # the view that the top reads in both modes: the shift view, whose scan_in checks hold only with scan_en at 1
 CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(PART)/views/tsb_part_$(corner).lib)
 $(CORNER_VIEWS): $(PART)/views/tsb_part_%.lib: $(PART)/views/tsb_part_%_shift.lib
@@ -268,7 +272,8 @@ $(CORNER_VIEWS): $(PART)/views/tsb_part_%.lib: $(PART)/views/tsb_part_%_shift.li
 # the slow view that the top's flow closes against, with the partition's ports moved to their budgets
 $(PART)/views/tsb_part_ss_budget.lib: $(PART)/views/tsb_part_ss.lib constraints/tsb_part.sdc flow/part/budget_view.py
 	flow/part/budget_view.py $< constraints/tsb_part.sdc $@
-PART_VIEWS := $(PART)/views/tsb_part.lef $(MODE_VIEWS) $(CORNER_VIEWS) $(PART)/views/tsb_part_ss_budget.lib
+PART_VIEWS := $(PART)/views/tsb_part.lef $(MODE_VIEWS) $(CORNER_VIEWS) $(PART)/views/tsb_part_ss_budget.lib \
+  $(foreach corner,$(VIEW_CORNERS),$(PART)/views/tsb_part_$(corner).latency)
 
 # routed layout picture
 $(PART)/keys/route_image.key: $(PART_FINAL)/tsb_part.def scripts/layout_image.tcl FORCE

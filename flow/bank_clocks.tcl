@@ -1,8 +1,6 @@
 # Clock schedule of the SRAM banks. Every bank is clocked ahead of the registers that drive it, so that
 # the macro's 50 ps hold is met by the clock instead of by buffers on each address, data and enable pin.
-# A bank hangs on a buffer beside its clock pin, fed from the net above the nearest leaf buffer that gives
-# at least the lead asked for at FF, and no more than the setup room allows at SS. The derivation is in
-# the floorplan document (Clock tree, SRAM banks).
+# The derivation is in the floorplan document (Clock tree, SRAM banks).
 
 # clock arrival at a pin, midway between early and late
 proc clock_arrival {pin scene} {
@@ -59,28 +57,27 @@ proc bank_launch_clocks {bank} {
   return $clocks
 }
 
-proc mean_arrival {pins scene} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $scene]}]
-  }
-  expr {$sum / [llength $pins]}
+# the earliest of the launching registers, which sets the hold into the bank
+proc earliest_arrival {pins scene} {
+  tcl::mathfunc::min {*}[lmap pin $pins { clock_arrival $pin $scene }]
 }
 
-# lead of a bank's clock over the mean clock of its launching registers, at each corner
+# lead of a bank's clock over the earliest clock of its launching registers, at each corner
 proc bank_leads {bank launch} {
   set pin [bank_pin $bank clk]
   lmap scene {func_fast func_slow} {
-    expr {[mean_arrival $launch $scene] - [clock_arrival $pin $scene]}
+    expr {[earliest_arrival $launch $scene] - [clock_arrival $pin $scene]}
   }
 }
 
-# Each bank gets its own buffer, tried on the feeds above its nearest leaf buffer from the leaf upwards,
-# until the lead at FF reaches lead_fast. A feed whose lead at SS passes lead_slow_limit is not taken.
-proc hang_banks {banks leaves buffer_master name_prefix lead_fast lead_slow_limit place_offset} {
+# Each bank gets a buffer beside its clock pin, fed by a second buffer that stands beside one of the tree
+# buffers on the walk from the bank's nearest leaf buffer up to the root, on that tree buffer's input net.
+# The walk goes up until the lead at FF reaches lead_fast, and a feed whose lead at SS passes
+# lead_slow_limit is not taken. The tree's net takes one more pin and no more wire, so the registers below
+# it keep their balance, and the second buffer drives the wire to the bank.
+proc hang_banks {banks leaves buffer_master feed_master name_prefix lead_fast lead_slow_limit} {
   set block [ord::get_db_block]
   set index 0
-  set placed {}
   foreach bank $banks {
     set pin [$bank findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -94,12 +91,12 @@ proc hang_banks {banks leaves buffer_master name_prefix lead_fast lead_slow_limi
       }
     }
 
-    # feeds from the nearest leaf buffer up to the root of the tree
-    set feeds {}
+    # the tree buffers from the nearest leaf buffer up to the root, each with its input net
+    set walk {}
     set driver [bank_net_driver $best]
     while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
       set feed [[$driver findITerm A] getNet]
-      lappend feeds $feed
+      lappend walk [list $feed $driver]
       set driver [bank_net_driver $feed]
     }
 
@@ -110,29 +107,33 @@ proc hang_banks {banks leaves buffer_master name_prefix lead_fast lead_slow_limi
     $pin connect $net
     set macro_box [$bank getBBox]
     set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$pin_x + $side * [ord::microns_to_dbu $place_offset]}] $pin_y
+    $buffer setLocation [expr {$pin_x + $side * [ord::microns_to_dbu 2.0]}] $pin_y
     $buffer setPlacementStatus PLACED
+    set feeder [odb::dbInst_create $block $feed_master ${name_prefix}_feed_$index]
+    set feeder_net [odb::dbNet_create $block ${name_prefix}_feed_${index}_out]
+    $feeder_net setSigType CLOCK
+    [$feeder findITerm Y] connect $feeder_net
+    [$buffer findITerm A] connect $feeder_net
+    $feeder setPlacementStatus PLACED
 
     set launch [bank_launch_clocks $bank]
     set chosen ""
-    foreach feed $feeds {
-      [$buffer findITerm A] connect $feed
+    foreach step $walk {
+      lassign $step feed anchor
+      $feeder setLocation {*}[$anchor getLocation]
+      [$feeder findITerm A] connect $feed
       estimate_parasitics -placement
       lassign [bank_leads $bank $launch] fast slow
-      if {$slow > $lead_slow_limit && $chosen ne ""} {
-        [$buffer findITerm A] disconnect
-        break
-      }
-      set chosen [list $feed $fast $slow]
+      [$feeder findITerm A] disconnect
+      if {$slow > $lead_slow_limit && $chosen ne ""} break
+      set chosen [list $feed $anchor $fast $slow]
       if {$fast >= $lead_fast} break
-      [$buffer findITerm A] disconnect
     }
-    lassign $chosen feed fast slow
-    if {[[$buffer findITerm A] getNet] eq "NULL"} {
-      [$buffer findITerm A] connect $feed
-    }
-    puts [format "bank clocks: %s on %s fed from %s, %d launching registers, lead %.1f ps at FF, %.1f ps at SS" \
-      [$bank getName] [$buffer getName] [$feed getName] [llength $launch] $fast $slow]
+    lassign $chosen feed anchor fast slow
+    $feeder setLocation {*}[$anchor getLocation]
+    [$feeder findITerm A] connect $feed
+    puts [format "bank clocks: %s on %s fed beside %s from %s, %d launching registers, lead %.1f ps at FF, %.1f ps at SS" \
+      [$bank getName] [$buffer getName] [$anchor getName] [$feed getName] [llength $launch] $fast $slow]
     if {$fast < $lead_fast} {
       puts [format "bank clocks: %s falls %.1f ps short of the %.1f ps lead at FF" [$bank getName] \
         [expr {$lead_fast - $fast}] $lead_fast]
@@ -152,8 +153,8 @@ proc report_bank_clocks {stage scenes} {
     set launch [bank_launch_clocks $inst]
     foreach scene $scenes {
       set bank [clock_arrival $pin $scene]
-      set registers [mean_arrival $launch $scene]
-      puts [format "bank clocks: %s %s %s at %.1f ps, its launching registers at %.1f ps, lead %.1f ps" \
+      set registers [earliest_arrival $launch $scene]
+      puts [format "bank clocks: %s %s %s at %.1f ps, its earliest launching register at %.1f ps, lead %.1f ps" \
         $stage $scene [$inst getName] $bank $registers [expr {$registers - $bank}]]
     }
   }

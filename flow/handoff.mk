@@ -49,11 +49,11 @@ handoff_record = mkdir -p $(dir $(HANDOFF_RECORDS)/$(patsubst $(HANDOFF)/%,%,$@)
 
 # partition: layout, abstract and views as the partition flow wrote them
 HANDOFF_PART_COPIES := $(addprefix $(HANDOFF_PART)/,tsb_part.gds tsb_part.v tsb_part.lef \
-  $(foreach view,$(HANDOFF_VIEWS),tsb_part_$(view).lib))
+  $(foreach view,$(HANDOFF_VIEWS),tsb_part_$(view).lib) $(foreach corner,ss tt ff,tsb_part_$(corner).latency))
 $(HANDOFF_PART)/tsb_part.gds: $(HANDOFF_PART_DIR)/tsb_part.gds
 $(HANDOFF_PART)/tsb_part.v: $(HANDOFF_PART_DIR)/tsb_part.v
 $(HANDOFF_PART)/tsb_part.lef: $(HANDOFF_PART_VIEWS)/tsb_part.lef
-$(filter %.lib,$(HANDOFF_PART_COPIES)): $(HANDOFF_PART)/%: $(HANDOFF_PART_VIEWS)/%
+$(filter %.lib %.latency,$(HANDOFF_PART_COPIES)): $(HANDOFF_PART)/%: $(HANDOFF_PART_VIEWS)/%
 
 # top: the assembled stream and the routed netlist
 HANDOFF_TOP_COPIES := $(HANDOFF_TOP)/tsb_top.gds $(HANDOFF_TOP)/tsb_top.v

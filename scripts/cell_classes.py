@@ -25,7 +25,7 @@ SRAM_PINS = [("addr_in", "address"), ("wd_in", "write data"), ("we_in", "write e
 # names that the flow scripts and the repair commands give the cells they add
 ADDED = [
     ("clock_tree", re.compile(r"clkbuf_")),
-    ("clock_sram", re.compile(r"(sram|bank)_clock_buffer_\d+$")),
+    ("clock_sram", re.compile(r"(sram|bank)_clock_(buffer|feed)_\d+$")),
     ("clock_balance", re.compile(r"clock_balance_")),
     ("clock_trunk", re.compile(r"clock_(trunk|trunk_middle|tap_\w+|pin_\w+|delay_\d+)$")),
     ("hold", re.compile(r"hold\d+$")),

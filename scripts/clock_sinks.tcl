@@ -405,6 +405,23 @@ proc lookup {table slew} {
   expr {[lindex $values $i] + $fraction * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}
 }
 set arcs [view_arcs $part_lib]
+
+# The view's clock tree arcs run to every clock pin, the banks' included, which are clocked ahead. The
+# registers' own mean insertion delay stands beside the views, and the arcs give only how it
+# moves with the slew at the pin.
+if {![regexp {tsb_part_(ss|tt|ff)} [file tail $part_lib] -> view_corner]} {
+  error "clock_sinks: $part_lib names no corner"
+}
+set latency_file [file join [file dirname $part_lib] tsb_part_${view_corner}.latency]
+if {![file readable $latency_file]} {
+  error "clock_sinks: $latency_file is missing"
+}
+set stream [open $latency_file]
+set register_latency [string trim [read $stream]]
+close $stream
+if {![string is double -strict $register_latency]} {
+  error "clock_sinks: $latency_file holds no number"
+}
 set partitions {}
 dict for {name record} $sinks {
   if {[dict get $record kind] ne "partition"} continue
@@ -414,7 +431,7 @@ dict for {name record} $sinks {
   set sharpest [expr {([lindex [dict get $arcs min] 1 0] + [lindex [dict get $arcs max] 1 0]) / 2.0}]
   dict set partitions $name [dict create slew [get_property $pin slew_max_rise] inner_early $inner_early \
     inner_late $inner_late sharpest $sharpest \
-    registers [expr {[dict get $record mid] + ($inner_early + $inner_late) / 2.0}]]
+    registers [expr {[dict get $record mid] + $register_latency + ($inner_early + $inner_late) / 2.0 - $sharpest}]]
 }
 if {[dict size $partitions] != 4} {
   error "clock_sinks: the clock reaches [dict size $partitions] partitions, not four"
@@ -472,6 +489,11 @@ foreach name $registers {
 set all_mids [lmap name $registers { dict get $sinks $name mid }]
 set register_mean [mean $all_mids]
 set register_skew [spread $all_mids]
+
+# the top's skew as every document quotes it: the spread of the flip-flops alone, since the banks are
+# clocked ahead on purpose and the lockup latches take the falling edge
+set flop_mids [lmap name $registers { if {[dict get $sinks $name kind] ne "flop"} continue; dict get $sinks $name mid }]
+set flop_skew [spread $flop_mids]
 set parts {above_wires above_cells above_gates leaf_cell leaf_wire}
 foreach part [concat $parts padding] {
   set means($part) [mean [lmap name $registers { dict get $sinks $name $part }]]
@@ -572,8 +594,9 @@ line "constraints $sdc"
 line ""
 line "Arrivals are rising-edge clock arrivals at the sink's clock pin, in ps from the edge at $port_name, midway between"
 line "early and late unless marked. The spill banks' figures rest on their typical-only model and are estimates. A"
-line "partition's registers are its clock pin plus the insertion delay of its view, from the clock tree arcs at the"
-line "pin's slew. Depth counts the buffers from the port, without gates."
+line "partition's registers are its clock pin plus its registers' mean insertion delay ($register_latency ps, written beside"
+line "the view), moved with the pin's slew as the view's clock tree arcs move. Depth counts the buffers from the port,"
+line "without gates."
 
 # summary
 set kinds {}
@@ -594,7 +617,8 @@ foreach kind {flop latch gate bank partition {partition registers} {at sharpest 
 }
 line [format "  %-20s %s" "top registers" [stats $all_mids]]
 line ""
-line [format "The top's registers (flip-flops, latches and banks) arrive at a mean of %.1f ps with a skew of %.1f ps." $register_mean $register_skew]
+line [format "The top's registers (flip-flops, latches and banks) arrive at a mean of %.1f ps with a spread of %.1f ps." $register_mean $register_skew]
+line [format "The top's skew, over its %d flip-flops alone, is %.1f ps." [llength $flop_mids] $flop_skew]
 line [format "On average their delay holds %.1f ps of wire, %.1f ps of buffers and %.1f ps of gates above the leaf driver," \
   $means(above_wires) $means(above_cells) $means(above_gates)]
 line [format "%.1f ps in the leaf driver and %.1f ps of leaf wire, and passes %.1f single-fanout buffers. An ungated register is usually %d buffers deep." \
@@ -1001,5 +1025,5 @@ foreach name [lsort -dictionary [dict keys $sinks]] {
   puts $table [join $row \t]
 }
 close $table
-puts [format "clock_sinks: %d top registers at %.1f ps mean, skew %.1f ps; done (%d s), results in %s" \
-  [llength $registers] $register_mean $register_skew [elapsed] $out]
+puts [format "clock_sinks: %d top registers at %.1f ps mean, spread %.1f ps, flip-flop skew %.1f ps; done (%d s), results in %s" \
+  [llength $registers] $register_mean $register_skew $flop_skew [elapsed] $out]

@@ -110,8 +110,8 @@ set bank_lead_slow_limit 150.0
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-hang_banks $banks $leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sram_clock $bank_lead_fast \
-  $bank_lead_slow_limit [expr {$macro_halo + 0.5}]
+hang_banks $banks $leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+  sram_clock $bank_lead_fast $bank_lead_slow_limit
 global_connect
 
 # scan chains regrouped by clock leaf, ahead of the hold repair

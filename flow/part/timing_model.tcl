@@ -69,6 +69,18 @@ if {$mode eq "func"} {
   puts "timing_model: scan data checks of $heads chain heads left out"
 }
 
+# The view's clock tree paths run to every clock pin, the banks' included, and the banks are clocked ahead
+# on purpose. The top balances against the registers alone, so the shift view's session, which the top's
+# views come from, writes their mean insertion delay beside the views of its corner.
+if {$mode eq "shift"} {
+  set latency [mean_clock_arrival clk]
+  regsub {_shift\.lib$} $::env(VIEW_LIB) .latency latency_file
+  set stream [open $latency_file w]
+  puts $stream [format %.2f $latency]
+  close $stream
+  puts [format "timing_model: registers' mean insertion delay %.1f ps, written to %s" $latency $latency_file]
+}
+
 puts [format "timing_model: %s setup WNS %.1f ps, hold WNS %.1f ps" [file tail $::env(VIEW_LIB)] \
   [worst_slack -max] [worst_slack -min]]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name $::env(DESIGN_NAME) \

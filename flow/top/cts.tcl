@@ -2,10 +2,11 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
 
-read_corner_libraries slow
+read_both_corners
 read_db $::env(SCAN_DB)
 read_modes
-define_corner_scenes slow
+define_both_corners
+source $flow/bank_clocks.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -15,10 +16,9 @@ set_wire_rc -clock -layer M5
 
 # The tree has two parts. The builder makes the register tree of the channel from the clock port, with
 # the partitions and the spill banks off it. The partitions then get a trunk of their own along the middle
-# of the channel: one buffer beside the port drives a wire east to a tap buffer in each column, and each tap
-# feeds the clock pins of the column's two partitions, which face each other 91 um apart. The trunk is
-# delayed until every partition's registers, its pin arrival plus the insertion delay of its view, meet
-# the mean arrival of the top's registers.
+# of the channel: a buffer beside the port drives east to a buffer midway between the columns, which feeds
+# a tap buffer in each column, and each tap feeds the clock pins of the column's two partitions, which
+# face each other 91 um apart.
 set block [ord::get_db_block]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set port_net [[$block findBTerm clk] getNet]
@@ -67,13 +67,6 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  error "cts: net [$net getName] has no driver"
-}
-
 proc place_cell {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -87,43 +80,15 @@ proc clock_net {name} {
   return $net
 }
 
-# each bank hangs on a buffer of its own beside its clock pin, fed by the net that feeds the nearest
-# ungated leaf buffer, so that it is clocked with the registers around it
-set leaves [ungated_leaves $port_net]
-if {![llength $leaves]} {
-  error "cts: the clock reaches no register through buffers alone"
-}
-set index 0
-foreach bank $banks {
-  set pin [$bank findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign [[net_driver $leaf] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer [net_driver $best]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "bank_clock_buffer_$index"]
-  set net [clock_net "bank_clock_$index"]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # west of the pin, outside the bank's halo, where the slice logic sits
-  place_cell $buffer [expr {$pin_x - [ord::microns_to_dbu 2.5]}] $pin_y
-  puts [format "cts: %s hangs on %s, fed like %s" [$bank getName] [$buffer getName] [$leaf_buffer getName]]
-  incr index
+proc clock_cell {master name feed x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [clock_net $name]
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  place_cell $inst $x $y
+  return $inst
 }
 
-# trunk to the partitions: a driver beside the port, a second one in the middle of the channel between the
-# columns, and a tap in each column between the clock pins of its two partitions, so that both taps lie the
-# same distance from the second driver. Each tap drives a buffer beside each of its two clock pins.
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set port_box [[$block findBTerm clk] getBBox]
 set channel_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set taps {}
@@ -138,48 +103,83 @@ foreach {column north south} {west u_part0 u_part2 east u_part1 u_part3} {
   }
   dict set taps $column [list [expr {$x / 2}] [expr {$y / 2}] $pins]
 }
-set trunk [odb::dbInst_create $block $trunk_master clock_trunk]
-set trunk_net [clock_net clock_trunk]
-[$trunk findITerm A] connect $port_net
-[$trunk findITerm Y] connect $trunk_net
-place_cell $trunk [expr {[$port_box xMax] + [ord::microns_to_dbu 6]}] $channel_y
-set middle [odb::dbInst_create $block $trunk_master clock_trunk_middle]
-set middle_net [clock_net clock_trunk_middle]
-[$middle findITerm A] connect $trunk_net
-[$middle findITerm Y] connect $middle_net
-place_cell $middle [expr {([lindex [dict get $taps west] 0] + [lindex [dict get $taps east] 0]) / 2}] $channel_y
+set trunk_x [expr {[$port_box xMax] + [ord::microns_to_dbu 6]}]
+set middle_x [expr {([lindex [dict get $taps west] 0] + [lindex [dict get $taps east] 0]) / 2}]
+set trunk [clock_cell BUFx16f_ASAP7_75t_L clock_trunk $port_net $trunk_x $channel_y]
+set middle [clock_cell BUFx16f_ASAP7_75t_L clock_trunk_middle [[$trunk findITerm Y] getNet] $middle_x $channel_y]
+set middle_net [[$middle findITerm Y] getNet]
 dict for {column tap_place} $taps {
   lassign $tap_place x y pins
-  set tap [odb::dbInst_create $block $trunk_master clock_tap_$column]
-  set tap_net [clock_net clock_tap_$column]
-  [$tap findITerm A] connect $middle_net
-  [$tap findITerm Y] connect $tap_net
-  place_cell $tap $x $y
+  set tap [clock_cell BUFx16f_ASAP7_75t_L clock_tap_$column [[$middle findITerm Y] getNet] $x $y]
 
   # a driver beside each clock pin keeps the edge at the partition sharp
   foreach pin $pins {
     set name [[$pin getInst] getName]
-    set driver [odb::dbInst_create $block $pin_master clock_pin_$name]
-    set net [clock_net clock_pin_$name]
-    [$driver findITerm A] connect $tap_net
-    [$driver findITerm Y] connect $net
-    $pin connect $net
     lassign [$pin getAvgXY] found pin_x pin_y
-    place_cell $driver $pin_x [expr {$pin_y + ($pin_y < $y ? 1 : -1) * [ord::microns_to_dbu 2]}]
+    set driver [clock_cell BUFx12f_ASAP7_75t_L clock_pin_$name [[$tap findITerm Y] getNet] \
+      $pin_x [expr {$pin_y + ($pin_y < $y ? 1 : -1) * [ord::microns_to_dbu 2]}]]
+    $pin connect [[$driver findITerm Y] getNet]
   }
 }
 detailed_placement
 read_modes_propagated
 estimate_parasitics -placement
 
-# delay the partitions' clock pins, or the register tree behind the port, one buffer at a time, until the
-# partitions' registers meet the top's within half a buffer's delay
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set latency [partition_latency [partition_view slow]]
-proc partition_skews {} {
-  set top_mean [mean_clock_arrival clk func_slow]
-  lmap name $::partitions { expr {[pin_arrival $name/clk func_slow] + $::latency - $top_mean} }
+# The banks are clocked ahead of the slice registers that drive them (Floorplan, Clock tree). The write
+# data of the east bank has about 150 ps of setup room at SS once its hold buffers are gone.
+set leaves [ungated_leaves $port_net]
+if {![llength $leaves]} {
+  error "cts: the clock reaches no register through buffers alone"
 }
+set bank_lead_fast 30.0
+set bank_lead_slow_limit 100.0
+hang_banks $banks $leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+  bank_clock $bank_lead_fast $bank_lead_slow_limit
+detailed_placement
+estimate_parasitics -placement
+
+# The partitions are balanced against the top's registers at both corners. A delay cell goes in front of
+# the register tree's root, or in front of a column's tap, wherever it lowers the largest offset of a
+# partition's registers from the top's mean at either corner, until none does.
+set latency [dict create slow [partition_latency [partition_view slow]] fast [partition_latency [partition_view fast]]]
+proc partition_skews {} {
+  set skews {}
+  foreach corner {slow fast} {
+    set top_mean [mean_clock_arrival clk func_$corner]
+    foreach name $::partitions {
+      lappend skews [expr {[pin_arrival $name/clk func_$corner] + [dict get $::latency $corner] - $top_mean}]
+    }
+  }
+  return $skews
+}
+proc worst_offset {skews} {
+  tcl::mathfunc::max {*}[lmap skew $skews { expr {abs($skew)} }]
+}
+
+# a delay cell in front of a buffer's input, placed on it, and its removal
+proc insert_delay {target master name} {
+  set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [clock_net $name]
+  set feed [[$target findITerm A] getNet]
+  [$target findITerm A] disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  [$target findITerm A] connect $net
+  lassign [$target getLocation] x y
+  place_cell $delay $x $y
+  return $delay
+}
+proc remove_delay {delay target} {
+  set feed [[$delay findITerm A] getNet]
+  set net [[$delay findITerm Y] getNet]
+  [$target findITerm A] disconnect
+  [$delay findITerm A] disconnect
+  [$delay findITerm Y] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  [$target findITerm A] connect $feed
+}
+
 proc register_root {} {
   foreach iterm [$::port_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $::trunk} {
@@ -188,50 +188,96 @@ proc register_root {} {
   }
   error "cts: the clock port drives no register tree"
 }
-set step 0
-set added {}
+# The register tree takes its clock from the trunk's middle buffer, through a chain of delay cells beside
+# it and a wire back west to the tree's root at the port. The run from the port to the middle is then
+# common to both parts, and the wire back puts into the register tree about as much wire delay as the
+# partitions' path holds beyond the middle, so that the balance found at SS holds at FF as well.
+set root [register_root]
+set feed_cell [clock_cell BUFx4_ASAP7_75t_L clock_delay_0 $middle_net $middle_x \
+  [expr {$channel_y - [ord::microns_to_dbu 2]}]]
+[$root findITerm A] disconnect
+[$root findITerm A] connect [[$feed_cell findITerm Y] getNet]
+set targets [list register_root $feed_cell]
+foreach name $partitions {
+  lappend targets clock_pin_$name [$block findInst clock_pin_$name]
+}
+set step 1
+set added [list [$feed_cell getName]]
+detailed_placement
+estimate_parasitics -placement
+proc report_skews {skews} {
+  puts [format "cts: partitions' registers against the top's: %s ps at SS, %s ps at FF" \
+    [join [lmap skew [lrange $skews 0 3] { format %+.1f $skew }] {, }] \
+    [join [lmap skew [lrange $skews 4 7] { format %+.1f $skew }] {, }]]
+}
+
+# Whole delay cells go in front of the register tree's chain while the partitions are late, or in front
+# of both taps while they are early, as long as one more is expected to lower the worst offset over both
+# corners, by the shift that the last one of its kind gave (about 24 ps at SS and 14 ps at FF).
+set shift [dict create register_root {24.0 14.0} taps {-24.0 -14.0}]
 while {1} {
   set skews [partition_skews]
-  set late [tcl::mathfunc::max {*}$skews]
-  set early [tcl::mathfunc::min {*}$skews]
-  puts [format "cts: partitions' registers against the top's: %s ps" [join [lmap skew $skews { format %+.1f $skew }] {, }]]
+  report_skews $skews
+  set mean [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
+  set kind [expr {$mean > 0 ? "register_root" : "taps"}]
+  lassign [dict get $shift $kind] slow fast
+  set expected [concat [lmap skew [lrange $skews 0 3] { expr {$skew - $slow} }] \
+    [lmap skew [lrange $skews 4 7] { expr {$skew - $fast} }]]
+  if {[worst_offset $expected] >= [worst_offset $skews]} break
   if {$step == 24} {
-    error "cts: the trunk is not balanced after $step delay buffers"
+    error "cts: the trunk is not balanced after $step delay cells"
   }
-  if {$late > 12.0 && $early > -12.0} {
-    # the partitions are late, so the register tree waits behind a buffer at its root
-    set root [register_root]
-    set delay [odb::dbInst_create $block $delay_master clock_delay_$step]
-    set net [clock_net clock_delay_$step]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $net
-    [$delay findITerm A] connect $port_net
-    [$delay findITerm Y] connect $net
-    lassign [$root getLocation] x y
-    place_cell $delay $x $y
-  } elseif {$early < -12.0} {
-    # the earliest partition's column waits behind a buffer in front of its tap
-    set name [lindex $partitions [lsearch -exact $skews $early]]
-    set column [expr {$name in {u_part0 u_part2} ? "west" : "east"}]
-    set tap [$block findInst clock_tap_$column]
-    set net [clock_net clock_delay_$step]
-    set delay [odb::dbInst_create $block $delay_master clock_delay_$step]
-    set feed [[$tap findITerm A] getNet]
-    [$tap findITerm A] disconnect
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $net
-    [$tap findITerm A] connect $net
-    lassign [$tap getLocation] x y
-    place_cell $delay $x $y
+  if {$kind eq "register_root"} {
+    lappend added [[insert_delay [dict get $targets register_root] BUFx4_ASAP7_75t_L clock_delay_$step] getName]
+    incr step
   } else {
-    break
+    foreach column {west east} {
+      lappend added [[insert_delay [$block findInst clock_tap_$column] BUFx4_ASAP7_75t_L clock_delay_$step] getName]
+      incr step
+    }
   }
-  lappend added [$delay getName]
-  incr step
-  detailed_placement
   estimate_parasitics -placement
+  set after [partition_skews]
+  dict set shift $kind [list [expr {[lindex $skews 0] - [lindex $after 0]}] [expr {[lindex $skews 4] - [lindex $after 4]}]]
 }
-puts "cts: [llength $added] delay buffers balance the trunk against the register tree"
+
+# A last small cell at the root may split what is left between the corners, and a partition early at
+# both corners gets a small cell at its pin. Each goes in only where it lowers the worst offset over both
+# corners.
+proc try_delay {target master name} {
+  set worst [worst_offset [partition_skews]]
+  set delay [insert_delay $target $master $name]
+  estimate_parasitics -placement
+  set skews [partition_skews]
+  if {[worst_offset $skews] < $worst - 0.5} {
+    puts [format "cts: %s in front of %s, worst offset %.1f -> %.1f ps" $master [$target getName] $worst \
+      [worst_offset $skews]]
+    report_skews $skews
+    return $delay
+  }
+  remove_delay $delay $target
+  estimate_parasitics -placement
+  return ""
+}
+foreach {name target} $targets {
+  if {$name eq "register_root"} {
+    set delay [try_delay $target BUFx2_ASAP7_75t_L clock_delay_$step]
+  } elseif {[string match clock_pin_* $name]} {
+    set skews [partition_skews]
+    set index [lsearch -exact $partitions [string range $name 10 end]]
+    if {[lindex $skews $index] > -5.0 || [lindex $skews [expr {$index + 4}]] > -5.0} continue
+    set delay [try_delay $target BUFx2_ASAP7_75t_L clock_delay_$step]
+  } else {
+    continue
+  }
+  if {$delay ne ""} {
+    lappend added [$delay getName]
+    incr step
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $added] delay cells balance the trunk against the register tree"
 
 # the top's scan segments regrouped by clock leaf, ahead of the hold repair
 source $flow/scan_reorder.tcl
@@ -246,7 +292,10 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 report_partition_balance func_slow
+report_partition_balance func_fast
+report_bank_clocks tree {func_fast func_slow}
 report_scenes tree slow
+report_scenes tree fast
 
 # setup with a margin for the routed wires, then hold in both modes
 set setup_margin 10
@@ -262,11 +311,14 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 report_partition_balance func_slow
+report_partition_balance func_fast
+report_bank_clocks cts {func_fast func_slow}
 report_cts -out_file $reports/cts_tree.txt
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
   > $reports/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold_paths.txt
 report_scenes cts slow
+report_scenes cts fast
 report_design_area
 
 save_stage cts

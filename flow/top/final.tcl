@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
+source $flow/bank_clocks.tcl
 
 read_corner_libraries slow
 read_db $::env(ROUTED_DB)
@@ -33,6 +34,7 @@ puts "final: wrote $final/$::env(DESIGN_NAME).def"
 # timing of the final layout at the slow corner, on the wires as sign-off extracts them
 read_spef $::env(ROUTED_SPEF)
 report_partition_balance func_slow
+report_bank_clocks final func_slow
 report_clock_skew -digits 1
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
   > $reports/final_setup_paths.txt

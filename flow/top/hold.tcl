@@ -2,7 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
 
-# hold at the fast corner, in a session of its own with the partition's fast view
+# hold at the fast corner on the global routes, in a session of its own with the partition's fast view
 read_corner_libraries fast
 read_db $::env(GROUTE_DB)
 read_modes_propagated
@@ -14,12 +14,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -global_routing
 report_scenes groute fast
 
-global_route -start_incremental
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -end_incremental
+# No hold repair here. On the global routes the long nets of the gated branches (the step merge's and the
+# return slots' gates) read up to 80 ps later at FF than they extract once routed, and repair on them put
+# about 3,000 buffers on paths out of the partitions that kept 80 to 100 ps of hold slack after routing.
+# Hold is repaired at the clock tree stage on the placement and after routing on the extracted wires.
 
 check_supplies 0
 estimate_parasitics -global_routing

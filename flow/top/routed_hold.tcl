@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
+source $flow/bank_clocks.tcl
 
 # hold on the routed and balanced top at one corner, in a session with the partition's view of that corner
 set corner $::env(HOLD_CORNER)
@@ -14,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 read_spef $::env(ROUTED_SPEF)
 report_partition_balance func_$corner
+report_bank_clocks routed [list func_$corner]
 report_scenes routed $corner
 
 global_route -start_incremental

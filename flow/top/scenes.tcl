@@ -43,6 +43,23 @@ proc define_corner_scenes {corner} {
   }
 }
 
+# The clock tree stage balances the partitions at both corners, so it reads both. Each scene takes its
+# own corner's partition view, by the library list of the scene.
+proc read_both_corners {} {
+  foreach corner {slow fast} {
+    read_corner_libraries $corner
+    set ::scene_libraries($corner) $::corner_libraries
+  }
+}
+
+proc define_both_corners {} {
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::scene_libraries($corner)
+    }
+  }
+}
+
 # behind the tree the constraints are read again, since the port budgets count from its mean arrival
 proc read_modes_propagated {} {
   set ::clock_tree_built 1
@@ -63,21 +80,23 @@ proc report_scenes {stage corner} {
   }
 }
 
-# insertion delay inside the partition, from the clock tree arcs of its view, midway between the
-# shortest and the longest path at the sharpest input slew
+# the partition registers' mean insertion delay at a view's corner, which the partition flow writes
+# beside its views of that corner
 proc partition_latency {view} {
-  set stream [open $view]
-  set text [read $stream]
-  close $stream
-  set found {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.eE]+)}]
-    if {![regexp $pattern $text -> value]} {
-      error "views: $view has no $kind arc on its clock pin"
-    }
-    lappend found $value
+  if {![regexp {tsb_part_(ss|tt|ff)} [file tail $view] -> corner]} {
+    error "views: $view names no corner"
   }
-  expr {([lindex $found 0] + [lindex $found 1]) / 2.0}
+  set file [file join [file dirname $view] tsb_part_${corner}.latency]
+  if {![file readable $file]} {
+    error "views: no insertion delay of the partition's registers in $file"
+  }
+  set stream [open $file]
+  set text [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $text]} {
+    error "views: $file holds no number"
+  }
+  return $text
 }
 
 # clock arrival at a pin, midway between early and late, from the timer's report

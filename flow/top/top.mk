@@ -55,12 +55,14 @@ $(TOP)/scan.def $(TOP)/scan.v: $(TOP)/scan.odb
 PART_LIB_SLOW ?= $(wildcard $(PART)/views/tsb_part_ss_budget.lib)
 PART_LIB_FAST ?= $(wildcard $(PART)/views/tsb_part_ff.lib)
 TOP_SHIFT_SDC := constraints/tsb_top_shift.sdc
+PART_LATENCIES := $(PART)/views/tsb_part_ss.latency $(PART)/views/tsb_part_ff.latency
 TOP_STAGE = SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) PART_LIB_SLOW="$(PART_LIB_SLOW)" PART_LIB_FAST="$(PART_LIB_FAST)"
 TOP_MODES := constraints/tsb_top.sdc $(TOP_SHIFT_SDC) flow/top/scenes.tcl
 
 # clock tree of the top's registers and the spill banks against the partitions' insertion delay, then
 # setup and hold repair at the slow corner
-$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW) flow/top/cts.tcl \
+$(TOP)/keys/cts.key: $(TOP)/scan.odb $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(PART_LATENCIES) $(TOP_FLOW) \
+  flow/top/cts.tcl \
   flow/bank_clocks.tcl flow/scan_reorder.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/cts.odb: $(TOP)/keys/cts.key
@@ -108,7 +110,7 @@ $(TOP)/%.spef: $(TOP)/keys/%_spef.key
 	  > $(TOP)/logs/$*_spef.log 2>&1 || { tail -20 $(TOP)/logs/$*_spef.log; exit 1; }
 
 # clock balance between the top's registers and the partitions' on extracted wires
-$(TOP)/keys/balance.key: $(TOP)/route.odb $(TOP)/route.spef $(TOP_MODES) $(PART_LIB_SLOW) \
+$(TOP)/keys/balance.key: $(TOP)/route.odb $(TOP)/route.spef $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LATENCIES) \
   $(TOP_FLOW) flow/top/balance.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/balance.odb: $(TOP)/keys/balance.key
@@ -120,22 +122,22 @@ $(TOP)/balance.def $(TOP)/balance.v: $(TOP)/balance.odb
 
 # hold on extracted wires at the slow corner, then at the fast one, each with the partition's view of it
 $(TOP)/keys/hold_slow.key: $(TOP)/balance.odb $(TOP)/balance.spef $(TOP_MODES) $(PART_LIB_SLOW) \
-  $(TOP_FLOW) flow/top/routed_hold.tcl FORCE
+  $(TOP_FLOW) flow/top/routed_hold.tcl flow/bank_clocks.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/hold_slow.odb: $(TOP)/keys/hold_slow.key
 	$(TOP_STAGE) HOLD_CORNER=slow ROUTED_DB=$(TOP)/balance.odb ROUTED_SPEF=$(TOP)/balance.spef \
 	  $(LAYOUT) flow/top/routed_hold.tcl > $(@D)/logs/hold_slow.log 2>&1 \
 	  || { tail -20 $(@D)/logs/hold_slow.log; exit 1; }
-	grep -E '^(timing|hold|balance):' $(@D)/logs/hold_slow.log
+	grep -E '^(timing|hold|balance|bank clocks):' $(@D)/logs/hold_slow.log
 $(TOP)/hold_slow.def $(TOP)/hold_slow.v: $(TOP)/hold_slow.odb
 $(TOP)/keys/hold_fast.key: $(TOP)/hold_slow.odb $(TOP)/hold_slow.spef $(TOP_MODES) $(PART_LIB_FAST) \
-  $(TOP_FLOW) flow/top/routed_hold.tcl FORCE
+  $(TOP_FLOW) flow/top/routed_hold.tcl flow/bank_clocks.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/hold_fast.odb: $(TOP)/keys/hold_fast.key
 	$(TOP_STAGE) HOLD_CORNER=fast ROUTED_DB=$(TOP)/hold_slow.odb ROUTED_SPEF=$(TOP)/hold_slow.spef \
 	  $(LAYOUT) flow/top/routed_hold.tcl > $(@D)/logs/hold_fast.log 2>&1 \
 	  || { tail -20 $(@D)/logs/hold_fast.log; exit 1; }
-	grep -E '^(timing|hold|balance):' $(@D)/logs/hold_fast.log
+	grep -E '^(timing|hold|balance|bank clocks):' $(@D)/logs/hold_fast.log
 $(TOP)/hold_fast.def $(TOP)/hold_fast.v: $(TOP)/hold_fast.odb
 
 # setup at the slow corner again after both hold repairs, without taking out hold buffers
@@ -151,13 +153,13 @@ $(TOP)/setup_slow.def $(TOP)/setup_slow.v: $(TOP)/setup_slow.odb
 
 # fill and the final database
 $(TOP)/keys/final.key: $(TOP)/setup_slow.odb $(TOP)/setup_slow.spef $(TOP_MODES) $(PART_LIB_SLOW) \
-  $(TOP_FLOW) flow/top/final.tcl FORCE
+  $(TOP_FLOW) flow/top/final.tcl flow/bank_clocks.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/final/tsb_top.def: $(TOP)/keys/final.key
 	$(TOP_STAGE) ROUTED_DB=$(TOP)/setup_slow.odb ROUTED_SPEF=$(TOP)/setup_slow.spef $(LAYOUT) flow/top/final.tcl \
 	  > $(TOP)/logs/final.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/final.log; exit 1; }
-	grep -E '^(final|timing|balance):' $(TOP)/logs/final.log
+	grep -E '^(final|timing|balance|bank clocks):' $(TOP)/logs/final.log
 $(TOP)/final/tsb_top.odb $(TOP)/final/tsb_top.v: $(TOP)/final/tsb_top.def
 
 # assembled GDS: the top's cells and wires with the partition's layout in its four places
