@@ -140,3 +140,49 @@ A second review worked five further cases through the revised plan. All five hel
      - high
      - Credit channels between the top and the partitions, with the receive slots given in Interface.
      - backpressure run
+
+Review of the SRAM clock schedule
+---------------------------------
+
+Clocking the banks ahead of their registers (Floorplan, Clock tree, SRAM banks) changed the clock plan,
+so it was reviewed against the same rules before release 1.1. The review timed setup into the banks and
+their read data at SS, hold at FF, shift mode, the partition's timing view at the top and the skew at port
+registers, on partition run 19 (routed) and on the top's clock tree stage with the release 1.0 views.
+Setup into the partition's banks stayed at 484 ps or more, the slack of their read data at SS rose from
+74.8 to 151.7 ps to 139.9 to 233.1 ps, no
+port reaches a bank pin in shift mode, and no boundary arc of the view touches a bank. Three faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The top balanced its trunk against the insertion delay of the partition's view, the mean of its
+       shortest and longest clock path. A bank is now the shortest path, so the figure fell from 278.4 to
+       246.0 ps at SS (173.2 to 155.5 ps at FF) although the registers' mean rose from 296.0 to 301.6 ps,
+       and the partitions' registers came out 30 ps or more late against the top's.
+     - medium
+     - The partition flow writes its registers' mean insertion delay beside each functional view, and the
+       top balances against that figure (Integration, Clock).
+     - top clock tree stage and flat run of release 1.1
+   * - 2
+     - The bank buffers stood beside the banks and took their feed from upper tree nets. The four stack
+       banks hung on one level-3 net, which then carried 29.5 fF of wire against 7.1 fF or less on its
+       siblings, and the 2,727 registers below it arrived 13 ps after the others. The partition's register
+       skew rose from 17.6 to 28.5 ps at SS, at port inputs from 12.6 to 21.3 ps.
+     - medium
+     - Each bank's buffer is driven by a second buffer that stands beside a tree buffer and takes that
+       buffer's input net, so the tree's net takes one more pin and no wire.
+     - partition clock tree stage, skew at port registers in sign-off
+   * - 3
+     - The lead was taken over the mean of the launching registers, and hold is set by the earliest. Spill
+       bank 0 led the mean by 30.1 ps at FF and the earliest register by 26.1 ps.
+     - low
+     - The lead is taken over the earliest launching register.
+     - ``bank clocks:`` lines of each level's final timing

@@ -96,31 +96,109 @@ stage (``flow/top/cts.tcl``):
 
 * The register tree of the channel is made by the tree builder from the clock port, with the partitions
   and the spill banks taken off the net while it is built, to a skew of 15 ps and a slew of 50 ps on
-  BUFx4 to BUFx16f cells under a BUFx24 root. Each spill bank then hangs on a buffer of its own beside
-  its clock pin, fed like the nearest ungated leaf.
-* The partitions get a trunk along the middle of the channel. A BUFx16f beside the port drives a wire
-  east to a second BUFx16f halfway between the columns, which drives a BUFx16f tap in each column,
-  halfway between the clock pins of the column's two partitions. Each tap drives a BUFx12f beside each
-  of its two pins. Both taps lie the same distance from the second driver, and each pin sees a short
-  wire and a sharp edge.
+  BUFx4 to BUFx16f cells under a BUFx24 root.
+* A trunk runs along the middle of the channel. A BUFx16f beside the port drives a wire east to a second
+  BUFx16f halfway between the columns, which drives a BUFx16f tap in each column, halfway between the
+  clock pins of the column's two partitions. Each tap drives a BUFx12f beside each of its two pins. Both
+  taps lie the same distance from the middle, and each pin sees a short wire and a sharp edge.
+* The register tree takes its clock from the trunk's middle buffer, through a chain of delay cells beside
+  it and a wire back west to the tree's root at the port.
 
-The trunk balances against the insertion delay of the partition's own tree, which its slow view gives
-as the mean of its shortest and longest clock path (278 ps). The partitions' registers are late by
-that much less the trunk, so BUFx4 delay cells go in at the root of the register tree, one at a time,
-until every partition's registers (its pin arrival plus that insertion delay) meet the mean arrival of
-the top's registers within 12 ps. A partition that is early gets a delay cell in front of its column's
-tap. After detailed routing the balance is measured again on the extracted wires and mended once
-(``flow/top/balance.tcl``).
+The run from the port to the middle is common to the partitions and the top's registers, so its wire
+drops out of the balance between them. What is left on each side is in the same proportion of cells and
+wire: the partitions' path holds the taps, the pin buffers and the partitions' own trees, and the
+register side holds the delay cells, the wire back to the root and the register tree. The balance found
+at SS then holds at FF. With the register tree fed from the port, as in release 1.0, the partitions met
+the top's registers at SS and were 9 to 22 ps late at FF, since delay cells shrink more from SS to FF than
+the partitions' path does.
 
-On the release layouts (top run 7 with partition run 18) the flat run reads the top's registers at a
-mean of 447.9 ps at SS with 31.1 ps of skew, and the four partitions' registers at 439.3 to 454.2 ps, so
-the skew across both levels is 36.1 ps. The skew target of 15 ps bounds the builder's own tree. The clock
-sink report (``make top-clock-sinks``) finds the rest between the leaves of the gated branches, which the
-builder balances coarsely, most within the west spill slice (39.1 ps) and the step merge (28.7 ps), and
-at spill bank 0, whose hand-hung buffer copies its leaf's BUFx4 and arrives 24.3 ps after its driver's
-registers (Top clock tree and the hold buffers it costs).
-At FF the partitions' registers are 9 to 22 ps later than the top's, since the partition's own tree
-shrinks less from SS to FF.
+The balance is taken against the mean insertion delay of the partition's registers at each corner, which
+the partition flow writes beside its views (Integration, Clock); the midpoint of the view's clock tree
+arcs would count the banks, which are clocked ahead. Delay cells go in front of the register chain while
+the partitions are late, or in front of both taps while they are early, as long as one more is expected
+to lower the worst offset of any partition's registers from the top's mean at SS or FF. A small cell at
+the chain or at an early partition's pin goes in last where it helps. After detailed routing the balance
+is measured again on the extracted wires and mended once (``flow/top/balance.tcl``).
+
+SRAM banks
+~~~~~~~~~~
+
+Every SRAM bank is clocked ahead of the registers that drive its address, write data and enables, at
+both levels (``flow/bank_clocks.tcl``, called from each level's clock tree stage). The macro's 50 ps hold
+is then met by the clock, where it used to take buffers on every input pin, and the read data leaves the
+bank earlier by the same lead. The lead is derived from the bank's paths:
+
+.. list-table:: Lead of the banks' clock
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - hold at every bank input
+     - 50 ps and 8 ps of uncertainty
+     - SRAM view (typical only) and the constraints
+   * - clock to output of a scan flip-flop at FF
+     - 40 to 47 ps
+     - FF library, 46.6 ps on the arbiter's write enable in partition run 18
+   * - lead that a direct register-to-pin path needs at FF
+     - about 15 ps
+     - 50 + 8 - 43
+   * - lead asked for at FF
+     - at least 30 ps
+     - with the repair's 5 ps margin and the OCV of the bank's own branch
+   * - setup room into the banks at SS in release 1.0
+     - 499.8 ps or more in the partition, 152.6 ps (west) and 11.4 ps (east) at the top
+     - partition run 18, top run 7; the east bank's write data ran through four hold buffers (182 ps)
+   * - read data slack at SS in release 1.0
+     - 74.8 to 151.7 ps in the partition, 343.2 to 390.6 ps at the top
+     - the same runs
+   * - largest lead allowed at SS
+     - 150 ps in the partition, 100 ps at the top
+     - within the setup room, once the hold buffers are gone
+
+After the register tree is built, each bank gets a BUFx8 beside its clock pin, driven by a BUFx4 that
+stands beside one of the tree's buffers and takes that buffer's input net. The tree buffers are tried
+from the leaf buffer nearest the bank's pin upwards, until the lead reaches 30 ps at FF. The lead is the
+clock arrival of the earliest register whose output reaches the bank's inputs, found by query, less the
+arrival at the bank's pin. A feed whose lead at SS passes the limit is not taken. The tree's net takes
+one more pin and no more wire, so the registers below it keep their balance, and the BUFx4 drives the
+wire to the bank. Since the tree's levels lie 10 to 20 ps apart at FF, the leads come out between 30
+and about 50 ps. The final timing of each level measures them again on the extracted wires
+(``bank clocks:`` lines).
+
+.. list-table:: Measured leads after routing (partition run 20)
+   :header-rows: 1
+
+   * - bank
+     - lead at FF (ps)
+     - lead at SS (ps)
+   * - ``g_bank[0].u_hit``
+     - 33.0
+     - 54.1
+   * - ``g_bank[0].u_stack``
+     - 45.4
+     - 73.1
+   * - ``g_bank[1].u_hit``
+     - 40.4
+     - 65.8
+   * - ``g_bank[1].u_stack``
+     - 40.5
+     - 69.2
+   * - ``g_bank[2].u_hit``
+     - 31.5
+     - 53.9
+   * - ``g_bank[2].u_stack``
+     - 41.0
+     - 66.4
+   * - ``g_bank[3].u_hit``
+     - 41.6
+     - 73.9
+   * - ``g_bank[3].u_stack``
+     - 37.1
+     - 59.0
+
+In the partition no hold buffer is left on any bank input (1,947 in release 1.0, Hold buffers by
+endpoint). The figures rest on the SRAMs' typical-only views and are estimates.
 
 Once the tree stands, each scan chain segment is regrouped by clock leaf (``flow/scan_reorder.tcl``,
 also in the partition), because a hop between two leaves needs hold buffers at FF and a hop within

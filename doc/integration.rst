@@ -169,6 +169,13 @@ from the sign-off runs, which time the partitions at the top through their views
 The top's tree is a register tree for the channel and a trunk along the middle of the channel to the four
 partition clock pins, balanced against the partition's own insertion delay (Floorplan, Clock tree).
 
+Each SRAM bank is clocked 30 to 55 ps ahead of the registers that drive it at FF, and about twice that at
+SS (Floorplan, Clock tree, SRAM banks). A timing view's clock tree paths run to every clock pin inside the
+partition, so its shortest path is a bank's, and the midpoint of its shortest and longest paths lies
+about 30 ps below the registers' insertion delay. Anyone who balances a clock against the partition
+should take the registers' mean insertion delay, which the partition flow writes beside the views of each
+corner (``tsb_part_<corner>.latency``, in ps).
+
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
 

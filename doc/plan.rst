@@ -277,6 +277,8 @@ The block has one clock, ``clk``, and no asynchronous clocks, so there is no clo
 
 The clock enters each partition at a pin near the middle of its pin edge. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``tsb_clock_gate``. Skew and insertion delay are measured across both levels, because each partition's clock tree is driven from the top's. The top's tree is a register tree for the channel and a trunk to the four partition clock pins, balanced against the partition's own insertion delay (Floorplan, Clock tree).
 
+Every SRAM bank, the eight in each partition and the two spill banks, is clocked ahead of the registers that drive it. The lead pays the macro's 50 ps hold on the address, write data and enable pins, which would otherwise take buffers on every pin, and the banks' read data gains it. Each bank's lead must be at least 30 ps at FF, and no more than the setup room into the bank allows at SS (150 ps in the partition, 100 ps at the top). Floorplan (Clock tree, SRAM banks) gives the derivation and the measured leads.
+
 Reset
 -----
 
@@ -510,7 +512,7 @@ That is 39% of 26,000 cells against the 27% (7,020) of the estimate. With the es
 Timing
 ------
 
-Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The SRAM views are typical only and carry a 10% derate, which makes the clock to output 240 ps and the setup and hold 55 ps. SLVT cells may make up at most 28% of the cells.
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The SRAM views are typical only and carry a 10% derate on their delays, which makes the clock to output 240 ps. The derate moves no check, so setup and hold stay at 50 ps. SLVT cells may make up at most 28% of the cells.
 
 .. list-table:: Top port delays
    :header-rows: 1
