@@ -120,6 +120,26 @@ to lower the worst offset of any partition's registers from the top's mean at SS
 the chain or at an early partition's pin goes in last where it helps. After detailed routing the balance
 is measured again on the extracted wires and mended once (``flow/top/balance.tcl``).
 
+Skew
+~~~~
+
+The top's skew is the spread of the clock arrival, midway between early and late, over the clock pins of
+the top's own flip-flops, at SS on the extracted wires. The banks, which are clocked ahead on purpose, the
+lockup latches, which take the falling edge, the clock gates and the partitions are left out. The flat run
+(``flat: ... clocks.tsv``, top row) and the clock sink report (``make top-clock-sinks``, its flip-flop
+skew line) both take this definition. Sign-off's ``clock_skew_ns`` figure comes from the command's own
+definition, which the project does not reproduce, and is quoted as sign-off gives it. On release 1.0 the
+flip-flops spread by 31.1 ps, the clock sink report gave 43.8 ps because it counted the banks and
+latches as well, and sign-off read 49.2 ps.
+
+The builder's own target of 15 ps holds within each of its trees, but the gated branches and their routes
+add to it. On top run 9 the flip-flops spread by 115.5 ps at SS. The step merge slots of partition 3
+behind their gate arrive 54.4 ps after the gate's neighbours, most of it on two nets of the gate's tree
+that the router takes around the crowded south-east of the channel, over the partition (67.4 ps of wire
+into the tree's second level over 49.2 um). With that branch moved to the mean 34.8 ps would be left,
+most of it in the other branch of the same gate (33.9 ps early). These branches also set the hold buffers
+on the paths out of the partitions (Hold buffers by endpoint).
+
 SRAM banks
 ~~~~~~~~~~
 

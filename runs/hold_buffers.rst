@@ -36,74 +36,91 @@ the write data. The input ports take 1,286, most of them behind the step-in inpu
 registers stand next to the pins. Three chains reach an SRAM address pin and a register data input at
 once.
 
-.. list-table:: Hold buffers of the partition, run 18
+.. list-table:: Hold buffers of the partition, runs 18 (release 1.0) and 21 (release 1.1)
    :header-rows: 1
 
    * - endpoint class
      - release 1.0
+     - release 1.1
      - hold to meet
      - set by
    * - ``fakeram7_128x64`` address (``addr_in``)
      - 43
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_128x64`` write data (``wd_in``)
      - 966
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_128x64`` write enable (``we_in``)
      - 10
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_128x64`` chip enable (``ce_in``)
      - 10
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram_256x64`` address (``addr_in``)
      - 35
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram_256x64`` write data (``wd_in``)
      - 867
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram_256x64`` write enable (``we_in``)
      - 8
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram_256x64`` chip enable (``ce_in``)
      - 8
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - output ports
      - 11
+     - 73
      - 0 ps minimum output delay
      - partition constraints
    * - input ports
      - 1,286
+     - 1,293
      - 20 ps minimum input delay, then the flip-flop's hold (-29.9 to +24.2 ps)
      - partition constraints (Port budgets, Hold across the boundary)
    * - clock gate enables
+     - 0
      - 0
      - clock gate hold at FF
      - FF sequential library
    * - register data inputs
      - 142
+     - 286
      - flip-flop hold at FF, -29.9 to +24.2 ps
      - FF sequential library
    * - scan shift hops
      - 348
+     - 416
      - scan data hold at FF, -20.9 to +27.6 ps
      - skew between the two registers' clock leaves at FF
    * - scan shift at ports
+     - 21
      - 21
      - 0 ps minimum input and output delay in shift mode
      - shift mode constraints
    * - hold buffers
      - 3,755
+     - 2,089
      -
      -
    * - reach more than one class
+     - 3
      - 3
      -
      -
@@ -122,70 +139,97 @@ hold margin, so the mean skew does not account for this class. These paths were 
 record. The spill banks take 1,638 hold buffers, 1,575 of
 them on the write data, and the input ports 1,158.
 
-.. list-table:: Hold buffers of the top, run 7
+.. list-table:: Hold buffers of the top, runs 7 (release 1.0) and 10 (release 1.1)
    :header-rows: 1
 
    * - endpoint class
      - release 1.0
+     - release 1.1
      - hold to meet
      - set by
    * - ``fakeram7_256x256`` address (``addr_in``)
      - 51
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_256x256`` write data (``wd_in``)
      - 1,575
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_256x256`` write enable (``we_in``)
      - 5
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - ``fakeram7_256x256`` chip enable (``ce_in``)
      - 7
+     - 0
      - 50 ps after the macro's clock
      - SRAM view, typical only
    * - partition inputs
+     - 0
      - 0
      - the partition view's hold at its input pins
      - skew between the top's registers and the partitions' at FF
    * - output ports
      - 0
+     - 0
      - 0 ps minimum output delay
      - top constraints
    * - partition outputs
      - 3,093
+     - 1,788
      - flip-flop hold at FF (-29.9 to +24.2 ps) after the partition view's clock to output
      - skew between the top's registers and the partitions' at FF
    * - input ports
      - 1,158
+     - 1,506
      - 0 ps minimum input delay, then the flip-flop's hold (-29.9 to +24.2 ps)
      - top constraints
    * - clock gate enables
+     - 0
      - 0
      - clock gate hold at FF
      - FF sequential library
    * - register data inputs
      - 82
+     - 33
      - flip-flop hold at FF, -29.9 to +24.2 ps
      - FF sequential library
    * - scan shift hops
      - 497
+     - 563
      - scan data hold at FF, -25.5 to +27.9 ps
      - skew between the two registers' clock leaves at FF
    * - scan shift at ports or partition pins
      - 18
+     - 26
      - 0 ps minimum input and output delay in shift mode
      - shift mode constraints
    * - hold buffers
      - 6,486
+     - 3,916
      -
      -
    * - reach more than one class
      - 2
+     - 1
      -
      -
 
 Of the two chains that reach more than one class, one reaches a spill bank's write data and a register
 data input, and one, from ``rt_step_in_valid``, reaches a clock gate enable and a register data input.
 The 18 chains at the scan ports are 16 behind ``scan_in`` and 2 on ``scan_en``.
+
+Release 1.1
+-----------
+
+The release 1.1 column comes from the layouts of its release run, partition run 21 and top run 10, read
+the same way. With the banks clocked ahead of their registers (Floorplan, Clock tree, SRAM banks) no hold
+buffer is left on any SRAM pin at either level, which removes 1,947 buffers from the partition and 1,638
+from the top. The top's hold at FF is no longer repaired on the global routes, whose estimate of the
+step merge's gated clock nets had put 3,093 buffers on the paths out of the partitions; 1,788 remain,
+repaired on the routed extraction, where those nets still run late (Clock schedule of the banks and the
+balance between the levels). The other classes moved with the rebuilt trees: the partition's register
+data inputs by +144 and its scan hops by +68, the top's input ports by +348 and its scan hops by +66.
