@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # usage: cell_classes.py --top MODULE --synth SYNTH.v --lef LEF... [--partition MASTER] [--liberty LIB...]
-#   --netlist [LABEL=]NETLIST... with the routed netlist last
+#   [--power INSTANCES.tsv] --netlist [LABEL=]NETLIST... with the routed netlist last
+# --power takes the power of each instance of the routed netlist (the sign-off power run's instances.tsv:
+# instance, cell, internal, switching, leakage and total in W) and sums it by class
 import argparse
 import collections
 import re
@@ -535,6 +537,7 @@ def classify(netlist, synth, lefs, partitions):
     counts = collections.Counter()
     misfits = []
     added = set()
+    assigned = {}
     endpoints = Endpoints()
     for name, (master, pins) in netlist.instances.items():
         if not standard(lefs, master, netlist.path):
@@ -543,18 +546,22 @@ def classify(netlist, synth, lefs, partitions):
             if master not in partitions:
                 endpoints.macros.add(master)
             counts["macros"] += 1
+            assigned[name] = "partitions" if master in partitions else "macros"
             continue
         kind = lefs[master]["class"]
         if kind == "CORE SPACER":
             counts["fillers"] += 1
+            assigned[name] = "physical"
             continue
         if name in synth:
             if synth[name] == master:
-                counts["synth_kept"] += 1
+                key = "synth_kept"
             elif DFF.match(synth[name]) and SCAN_FLOP.match(master):
-                counts["synth_scan"] += 1
+                key = "synth_scan"
             else:
-                counts["synth_resized"] += 1
+                key = "synth_resized"
+            counts[key] += 1
+            assigned[name] = key
             continue
         if kind == "CORE WELLTAP":
             key = "tap"
@@ -573,6 +580,7 @@ def classify(netlist, synth, lefs, partitions):
             continue
         counts[key] += 1
         added.add(name)
+        assigned[name] = key
 
     # synthesized cells that the flow took out
     for name, master in synth.items():
@@ -586,7 +594,82 @@ def classify(netlist, synth, lefs, partitions):
             counts["removed_buffer"] += 1
         else:
             counts["removed_logic"] += 1
-    return counts, misfits, added, endpoints
+    return counts, misfits, added, endpoints, assigned
+
+
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+# power of each instance in mW, from the sign-off power run's table
+def read_power(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != POWER_HEADER:
+        fail(f"{path}: the first line is not the header " + " ".join(POWER_HEADER))
+    power = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(POWER_HEADER):
+                raise ValueError
+            values = [float(field) * 1e3 for field in fields[2:]]
+        except ValueError:
+            fail(f"{path}:{number}: unparsed line")
+        if fields[0] in power:
+            fail(f"{path}:{number}: {fields[0]} is listed twice")
+        power[fields[0]] = (fields[1], values)
+    if not power:
+        fail(f"{path}: no instance")
+    return power
+
+
+# the routed netlist's power by the classes of its cells; cells that only the layout holds (fillers,
+# decaps, taps) may stand in the power table without the netlist
+def power_lines(path, assigned, lefs, netlist, rows):
+    power = read_power(path)
+    sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    faults = []
+    for name, key in assigned.items():
+        if name not in power:
+            faults.append(f"{name} has no row in {path}")
+            continue
+        master, values = power.pop(name)
+        if master != netlist.instances[name][0]:
+            faults.append(f"{name} is {master} in {path} and {netlist.instances[name][0]} in the netlist")
+        line = sums[key]
+        line[0] += 1
+        for index, value in enumerate(values, 1):
+            line[index] += value
+    for name, (master, values) in power.items():
+        cell = lefs.get(master)
+        if cell is None or cell["class"] not in ("CORE SPACER", "CORE WELLTAP"):
+            faults.append(f"{name} ({master}) of {path} is not in the routed netlist")
+            continue
+        line = sums["physical"]
+        line[0] += 1
+        for index, value in enumerate(values, 1):
+            line[index] += value
+    for fault in faults[:20]:
+        print(f"cell_classes: {fault}", file=sys.stderr)
+    if faults:
+        fail(f"{len(faults)} instances of the power table and the routed netlist do not match")
+    labels = [("partitions", "partitions"), ("macros", "macros")] + [(key, label) for key, label in rows] + \
+        [("physical", "cells of the layout only (fillers, decaps, taps)")]
+    labels = [(key, label) for key, label in labels if key in sums and key != "tap"] + \
+        ([("tap", "tap cells")] if "tap" in sums else [])
+    labels.sort(key=lambda item: item[0] == "physical")
+    unknown = set(sums) - {key for key, label in labels}
+    if unknown:
+        fail("power of classes without a row: " + ", ".join(sorted(unknown)))
+    lines = [["power by class, mW", "cells", "internal", "switching", "leakage", "total"]]
+    for key, label in labels:
+        count, *values = sums[key]
+        lines.append([label, count] + [f"{value:.3f}" for value in values])
+    totals = [sum(sums[key][index] for key in sums) for index in range(5)]
+    lines.append(["all instances", int(totals[0])] + [f"{value:.3f}" for value in totals[1:]])
+    return lines
 
 
 def rows_for(partitions, top):
@@ -707,6 +790,7 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend", required=True)
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--liberty", nargs="+", action="extend", default=[])
+    parser.add_argument("--power")
     parser.add_argument("--netlist", nargs="+", action="extend", required=True)
     options = parser.parse_args()
     began = time.monotonic()
@@ -724,7 +808,7 @@ def main():
     for argument in options.netlist:
         label, _, path = argument.rpartition("=")
         netlist = Netlist(path, options.top, label or path.rsplit("/", 1)[-1].removesuffix(".v"))
-        counts, misfits, added, found = classify(netlist, synth, lefs, set(options.partition))
+        counts, misfits, added, found, assigned = classify(netlist, synth, lefs, set(options.partition))
         for partition in options.partition:
             if not any(master == partition for master, pins in netlist.instances.values()):
                 fail(f"{path}: no instance of partition {partition}")
@@ -732,6 +816,8 @@ def main():
         flow_cells.append(added)
         endpoints.append(found)
         last = set(netlist.instances)
+        if options.power and argument == options.netlist[-1]:
+            routed_power = power_lines(options.power, assigned, lefs, netlist, rows_for(options.partition, options.top))
         netlist.instances = None
 
     # flow cells of each stage that are gone from the routed netlist
@@ -801,6 +887,10 @@ def main():
     labels["scan"] = "scan pins"
     for kinds, count in sorted(endpoints[-1].mixed.items(), key=lambda item: -item[1]):
         print(f"  {stages[-1][0].label}, {count} reach " + " and ".join(sorted(labels[kind] for kind in kinds)))
+    if options.power:
+        print()
+        print(f"power of {stages[-1][0].label} from {options.power}")
+        print(table(routed_power, len(routed_power[0])))
 
     # the account must close exactly in every column
     faults = []
