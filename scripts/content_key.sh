@@ -12,15 +12,19 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 [ $# -gt 0 ] && shift
 mkdir -p "$(dirname "$key")"
+
+# a name of its own, since two makes on one build folder may check the same key at once
+new="$key.new.$$"
+trap 'rm -f "$new"' EXIT
 {
   for file in "${files[@]}"; do
     sum=$(sha256sum < "$file")
     printf '%s  %s\n' "${sum%% *}" "$file"
   done
   printf 'setting  %s\n' "$@"
-} > "$key.new"
-if cmp -s "$key.new" "$key"; then
-  rm "$key.new"
+} > "$new"
+if cmp -s "$new" "$key"; then
+  rm "$new"
 else
-  mv "$key.new" "$key"
+  mv "$new" "$key"
 fi
