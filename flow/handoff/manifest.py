@@ -13,6 +13,7 @@ VIEWS = {
     ".spef": "parasitics",
     ".lib": "timing model",
     ".sdc": "constraints",
+    ".latency": "registers' mean clock insertion delay",
 }
 COLUMNS = ["file", "level", "view", "corner", "mode", "run", "made", "commit", "tree", "step", "sha256"]
 
@@ -63,6 +64,8 @@ for relative in sorted(listed):
         corner, mode = match.groups() if match else ("-", "-")
         if extension == ".spef":
             corner = "ss tt ff (the kit's one extraction corner)"
+        if extension == ".latency":
+            corner, mode = re.search(r"_(ss|tt|ff)$", stem).group(1), "func shift"
     else:
         sys.exit(f"manifest: {relative} is no view that the hand-off knows")
     rows.append([relative, level, view, corner, mode, args.run, made, commit, tree, step,
