@@ -287,12 +287,12 @@ the partition's timing view at the fast corner. The partition pads only its own 
 contract:
 
 * Its inputs take a minimum delay of 20 ps after the mean clock arrival at its registers. At SS the top's
-  registers are clocked within 9 ps of the partitions' (Floorplan, Clock tree), and its fastest boundary
-  path, a register's clock to output at FF and one repeater, takes more than 35 ps. At FF the top's
-  registers lead the partitions' by 9 to 22 ps, which the comment in the constraints does not count, so
-  there the 20 ps rest on the top's hold repair against the partition's view. The flat run confirms them:
-  the worst hold through a partition input is +44.3 ps (``step_in`` into ``u_part1``), the worse of SS
-  and FF.
+  registers are clocked within 10 ps of the partitions' at the clock tree stage (Floorplan, Clock tree),
+  and its fastest boundary path, a register's clock to output at FF and one repeater, takes more than
+  35 ps. After routing, ``u_part1``'s registers lag the top's by up to 30 ps at FF, which the comment in
+  the constraints does not count, so there the 20 ps rest on the top's hold repair against the
+  partition's view. The flat run of release 1.1 confirms them: the worst hold through a partition input
+  is +26.3 ps (``step_in`` into ``u_part1``, +44.3 ps in release 1.0), the worse of SS and FF.
 * Its outputs take a minimum delay of 0 ps, which every register's clock to output meets.
 
 In shift mode every port takes 0 ps. The scan links between partitions leave each lockup latch half a
@@ -301,14 +301,15 @@ cycle before the next partition's first flip-flop takes the bit, so they meet ho
 Slack under the set in force
 ----------------------------
 
-The block was rebuilt on the second set from an empty folder (partition run 18, top run 7) and timed
-flat with extracted parasitics in the four contexts (Flat timing of the release layouts). Each port's worst
-setup and hold slack in each of ``u_part0`` to ``u_part3`` stands in ``runs/flat_ports.tsv``, written by
-``scripts/flat_report.py``. The table gives each interface's worst over its pins, with the worst
-partition side and top side against the budget. Both sides of every interface keep a margin under the
-one budget. The figures rest on the SRAMs' typical views and are estimates.
+Release 1.1 was rebuilt on the second set from an empty folder (partition run 21, top run 10, commit
+97189db) and timed flat with extracted parasitics in the four contexts (Flat timing of the release
+layouts). Each port's worst setup and hold slack in each of ``u_part0`` to ``u_part3`` stands in
+``runs/flat_ports.tsv``, written by ``scripts/flat_report.py``. The table gives each interface's worst
+over its pins, with the worst partition side and top side against the budget over all its pins and the
+four contexts. Both sides of every interface keep a margin under the one budget. The figures rest on the
+SRAMs' typical views and are estimates.
 
-.. list-table:: Worst slack through the partition pins, functional mode (ps)
+.. list-table:: Worst slack through the partition pins, functional mode, flat run of release 1.1 (ps)
    :header-rows: 1
 
    * - interface
@@ -321,91 +322,97 @@ one budget. The figures rest on the SRAMs' typical views and are estimates.
    * - reset
      - input
      - 675
-     - 268.9, 331.1, 310.8, 327.9
-     - 181.5, 154.1, 156.2, 147.4
-     - +66.3
-     - +202.6
+     - 203.2, 248.5, 300.2, 309.2
+     - 229.3, 185.7, 179.8, 174.4
+     - +49.6
+     - +153.0
    * - configuration
      - output
      - 485
-     - 395.5, 477.9, 470.3, 516.1
-     - 154.5, 102.8, 104.1, 81.0
-     - +156.6
-     - +238.9
+     - 278.2, 448.8, 449.0, 510.8
+     - 187.4, 122.0, 113.8, 89.3
+     - +128.7
+     - +126.5
    * - operand request
      - input
      - 655
-     - 259.9, 206.0, 367.1, 242.5
-     - 116.3, 82.1, 73.3, 51.2
-     - +40.6
-     - +107.5
+     - 251.2, 177.8, 356.9, 219.7
+     - 134.0, 86.0, 90.4, 71.2
+     - +23.4
+     - +133.5
    * - operand request
      - output
      - 455
-     - 373.4, 369.6, 515.3, 450.0
-     - 148.4, 156.1, 86.3, 110.6
-     - +176.3
-     - +193.3
+     - 455.0, 397.5, 517.2, 459.8
+     - 123.9, 156.4, 84.0, 109.7
+     - +167.2
+     - +217.9
    * - operand return
      - input
      - 460
-     - 375.4, 392.9, 485.8, 390.0
-     - 114.7, 100.9, 71.9, 104.9
-     - +185.8
-     - +189.6
+     - 382.6, 422.0, 506.4, 408.9
+     - 128.4, 94.2, 79.7, 109.0
+     - +187.5
+     - +195.1
    * - operand return
      - output
      - 535
-     - 163.0, 201.0, 184.6, 231.7
-     - 27.4, 25.4, 26.2, 28.5
-     - +97.0
-     - +50.2
+     - 185.5, 185.3, 224.5, 227.6
+     - 23.7, 37.4, 13.8, 29.4
+     - +102.8
+     - +63.6
    * - spill and fill
      - input
      - 560
-     - 273.9, 319.4, 289.6, 322.4
-     - 60.1, 55.4, 53.0, 58.3
-     - +73.4
-     - +114.6
+     - 228.0, 333.3, 315.7, 337.3
+     - 87.5, 64.0, 79.9, 72.2
+     - +81.6
+     - +117.5
    * - spill and fill
      - output
      - 400
-     - 229.6, 252.9, 224.9, 241.6
-     - 65.1, 84.5, 70.3, 77.2
-     - +120.5
-     - +81.8
+     - 253.3, 268.2, 260.0, 274.6
+     - 63.9, 98.8, 66.1, 84.1
+     - +111.6
+     - +85.5
    * - step in
      - input
      - 595
-     - 187.9, 339.4, 198.7, 359.8
-     - 120.8, 44.3, 107.4, 52.4
-     - +43.4
-     - +101.5
+     - 217.6, 411.4, 210.9, 388.6
+     - 128.6, 26.3, 114.2, 49.0
+     - +48.5
+     - +95.8
    * - step in
      - output
      - 420
-     - 469.2, 528.3, 472.7, 552.2
-     - 116.7, 89.1, 111.7, 76.8
-     - +241.6
-     - +227.6
+     - 430.9, 505.2, 409.7, 541.8
+     - 129.6, 104.0, 131.0, 81.7
+     - +224.0
+     - +171.8
    * - step out
      - input
      - 545
-     - 397.6, 334.0, 387.0, 375.2
-     - 105.4, 121.9, 104.1, 109.3
-     - +104.8
-     - +229.1
+     - 409.3, 415.8, 396.3, 387.5
+     - 121.5, 99.3, 120.9, 122.2
+     - +112.1
+     - +275.4
    * - step out
      - output
      - 450
-     - 218.8, 240.1, 234.3, 258.8
-     - 60.6, 24.3, 55.2, 50.4
-     - +48.9
-     - +58.8
+     - 224.3, 205.5, 227.3, 255.5
+     - 59.2, 37.4, 55.5, 8.8
+     - +80.4
+     - +70.0
 
-The step-in inputs, which missed by 21.6 ps on each side under one budget on the first flat run, keep
-+43.4 ps on the partition side (``u_part0/step_in_beat[244]``) and +101.5 ps on the top side
-(``u_part0/step_in_beat[9]``). The tightest partition side is the operand request input (+40.6 ps, the
-valid bit into ``u_part0``), and the tightest top side the operand return output (+50.2 ps, the valid bit
-of ``u_part0`` into its column's merge). The scan ports have no timed path in functional mode and keep
-their 3 ns in shift mode, where the top's worst shift path has +1,587.7 ps.
+The tightest partition side is now the operand request input, at +23.4 ps on ``opr_req_tag[2]`` of
+``u_part1``, against +40.6 ps on the valid bit into ``u_part0`` in release 1.0 (partition run 18, top
+run 7). The tightest top side is still the operand return output, at +63.6 ps on the valid bit of
+``u_part1`` into its column's merge, against +50.2 ps on the valid bit of ``u_part0`` in release 1.0. The
+step-in inputs, which missed by 21.6 ps on each side under one budget on the first flat run, keep +48.5 ps
+on the partition side (``u_part1/step_in_beat[257]``) and +95.8 ps on the top side
+(``u_part0/step_in_beat[44]``), against +43.4 and +101.5 ps in release 1.0.
+
+Hold through the pins is tightest on the step-out outputs of ``u_part3`` (+8.8 ps, 1.0: +50.4 ps), on
+the operand return outputs of ``u_part2`` (+13.8 ps, 1.0: +26.2 ps) and on the step-in inputs of
+``u_part1`` (+26.3 ps, 1.0: +44.3 ps). The scan ports have no timed path in functional mode and keep
+their 3 ns in shift mode, where the top's worst shift path has +1,574.5 ps (1.0: +1,587.7 ps).

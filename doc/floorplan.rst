@@ -133,7 +133,7 @@ flip-flops spread by 31.1 ps, the clock sink report gave 43.8 ps because it coun
 latches as well, and sign-off read 49.2 ps.
 
 The builder's own target of 15 ps holds within each of its trees, but the gated branches and their routes
-add to it. On top run 9 the flip-flops spread by 115.5 ps at SS. The step merge slots of partition 3
+add to it. On top run 9, and on top run 10 of release 1.1, the flip-flops spread by 115.5 ps at SS. The step merge slots of partition 3
 behind their gate arrive 54.4 ps after the gate's neighbours, most of it on two nets of the gate's tree
 that the router takes around the crowded south-east of the channel, over the partition (67.4 ps of wire
 into the tree's second level over 49.2 um). With that branch moved to the mean 34.8 ps would be left,
@@ -186,7 +186,7 @@ wire to the bank. Since the tree's levels lie 10 to 20 ps apart at FF, the leads
 and about 50 ps. The final timing of each level measures them again on the extracted wires
 (``bank clocks:`` lines).
 
-.. list-table:: Measured leads after routing (partition run 20)
+.. list-table:: Measured leads after routing (partition run 20, the same in run 21 of release 1.1)
    :header-rows: 1
 
    * - bank

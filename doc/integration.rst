@@ -7,10 +7,10 @@ with its west edge toward the vector register file (VRF) and its east edge towar
 top ``tsb_top`` holds four placed copies of the partition ``tsb_part`` and two spill banks, none of which
 the chip sees. The behaviour at the ports is specified in Interface.
 
-The figures below come from the release layouts, partition run 18 and top run 7 on commit 3182b99, from
-the sign-off runs of those layouts (Release run), and from the flat timing of both layouts together (Flat
-timing of the release layouts), which is called the flat run here. Figures that rest on the SRAMs'
-abstract models are marked as estimates.
+The figures below come from the layouts of release 1.1, partition run 21 and top run 10 on commit
+97189db, from the sign-off runs of those layouts (Release 1.1 run), and from the flat timing of both layouts
+together (Flat timing of the release layouts), which is called the flat run here. Figures that rest on
+the SRAMs' abstract models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -43,7 +43,7 @@ has been built or analysed.
      - pins
      - edge
      - region
-     - placed in top run 7
+     - placed in top run 10
      - layers
    * - ``vrf_*``
      - 535
@@ -109,14 +109,14 @@ Layers
      - none
      - supply mesh and supply pins, 2.0 um straps, each net every 8.64 um
 
-The layout targets of top run 7 find no signal net above M7, and partition run 18 has signal wire up to M6
+The layout targets of top run 10 find no signal net above M7, and partition run 21 has signal wire up to M6
 only. Every layer up to M9 is therefore taken over the die, and the chip connects to the block only at its
 signal pins and at the M9 supply straps.
 
 Power
 -----
 
-The M9 straps are the supply pins. In top run 7 the ``VDD`` straps are centred at x = 2.00 + 8.64 k um and
+The M9 straps are the supply pins. In top run 10 the ``VDD`` straps are centred at x = 2.00 + 8.64 k um and
 the ``VSS`` straps at x = 6.32 + 8.64 k um (31 of each), each over the full height of the die. Below them the
 M8 straps lie at y = 2.97 + 4.32 k um (``VDD``) and y = 0.81 + 4.32 k um (``VSS``), the lattice of the
 partitions' M6 straps (Floorplan, Power grid).
@@ -139,22 +139,22 @@ partitions grows with the current of each feed. The analysis holds the feed poin
      - run
    * - partition
      - 1%
-     - 0.41%
+     - 0.43%
      - 0.31%
-     - sign-off of partition run 18
+     - sign-off of partition run 21
    * - top, with each partition at its full power
      - 2%
-     - 1.05%
-     - 1.62%
-     - sign-off of top run 7
+     - 1.02%
+     - 1.78%
+     - sign-off of top run 10
    * - both levels
      - 3%
-     - 1.46%
-     - 1.93%
-     - ``make targets`` on partition run 18 and top run 7
+     - 1.45%
+     - 2.09%
+     - ``make targets`` on partition run 21 and top run 10
 
-Sign-off of top run 7 reads 294.5 mW for the block at the typical corner on the workload run, with each
-partition counted at the 63.9 mW of partition run 18, of which 52.2 mW are its SRAMs. These are estimates.
+Sign-off of top run 10 reads 294.5 mW for the block at the typical corner on the workload run, with each
+partition counted at the 64.0 mW of partition run 21, of which 52.2 mW are its SRAMs. These are estimates.
 
 Clock
 -----
@@ -167,14 +167,17 @@ test enable is ``scan_en``. The flat run loaded the slow and the fast corner onl
 from the sign-off runs, which time the partitions at the top through their views.
 
 The top's tree is a register tree for the channel and a trunk along the middle of the channel to the four
-partition clock pins, balanced against the partition's own insertion delay (Floorplan, Clock tree).
+partition clock pins. The register tree takes its clock from the trunk's middle, and the trunk is balanced
+at SS and FF against the mean insertion delay of the partition's registers (Floorplan, Clock tree).
 
-Each SRAM bank is clocked 30 to 55 ps ahead of the registers that drive it at FF, and about twice that at
-SS (Floorplan, Clock tree, SRAM banks). A timing view's clock tree paths run to every clock pin inside the
-partition, so its shortest path is a bank's, and the midpoint of its shortest and longest paths lies
-about 30 ps below the registers' insertion delay. Anyone who balances a clock against the partition
-should take the registers' mean insertion delay, which the partition flow writes beside the views of each
-corner (``tsb_part_<corner>.latency``, in ps).
+Each SRAM bank is clocked ahead of the registers that drive it (Floorplan, Clock tree, SRAM banks). In
+partition run 21 the leads are 31.5 to 45.4 ps at FF and 53.9 to 73.9 ps at SS, and in top run 10 the two
+spill banks lead by 56.1 and 57.0 ps at SS. A timing view's clock tree paths run to every clock pin inside
+the partition, so its shortest path is a bank's, and at the sharpest slew the midpoint of its shortest and
+longest paths lies 30.2 ps below the registers' mean insertion delay at SS and 17.4 ps below it at FF.
+Anyone who balances a clock against the partition, or times the views, should take the registers' mean
+insertion delay, which the partition flow writes beside the views of each corner
+(``tsb_part_<corner>.latency``, in ps from the partition's clock pin).
 
 .. list-table:: Clock arrival (ps)
    :header-rows: 1
@@ -185,30 +188,46 @@ corner (``tsb_part_<corner>.latency``, in ps).
      - FF
      - run
    * - the top's registers, mean
-     - 447.9
-     - 332.0
-     - 265.3
-     - sign-off of top run 7
+     - 491.2
+     - 369.5
+     - 300.6
+     - sign-off of top run 10
    * - the partitions' clock pins
-     - 161.4 to 174.7
+     - 205.8 to 241.1
      - not run
-     - 103.7 to 116.0
+     - 129.5 to 160.4
      - flat run
    * - each partition's registers, mean
-     - 439.3 to 454.2
+     - 484.7 to 522.0
      - not run
-     - 274.5 to 287.6
+     - 301.7 to 333.7
      - flat run
    * - all 67,060 flip-flops, earliest to latest
-     - 432.2 to 468.3
+     - 477.0 to 594.5
      - not run
-     - 259.0 to 294.4
+     - 293.9 to 387.9
      - flat run
-   * - the partition's registers from its own clock pin, mean
-     - 296.5
-     - 222.6
-     - 180.8
-     - sign-off of partition run 18
+   * - the partition's registers from its own clock pin, mean, written beside the views
+     - 276.29
+     - 209.11
+     - 171.35
+     - partition run 21
+   * - each partition's registers from its clock pin, mean
+     - 278.8 to 280.9
+     - not run
+     - 172.0 to 173.3
+     - flat run
+   * - the partition's registers from its own clock pin, mean, as sign-off gives it
+     - 296.6
+     - 222.1
+     - 180.1
+     - sign-off of partition run 21
+
+The figures written beside the views come from the session of each corner's shift view, on the
+partition's final extraction and without the constraints' driving cell, as the views themselves. In the
+flat run each copy's registers lie 2.5 to 4.6 ps further from its clock pin than the written figure at SS,
+and 0.7 to 2.0 ps further at FF. Sign-off's figure is taken under the partition's constraints, with their
+driving cell on ``clk``, and by the command's own definition, so it is not the one to balance against.
 
 .. list-table:: Skew (ps)
    :header-rows: 1
@@ -218,23 +237,25 @@ corner (``tsb_part_<corner>.latency``, in ps).
      - FF
      - run
    * - the top's
-     - 31.1
-     - 22.4
+     - 115.5
+     - 93.9
      - flat run
    * - each partition's
-     - 17.6
-     - 14.2
+     - 17.1
+     - 14.7
      - flat run
    * - all, across the levels
-     - 36.1
-     - 35.4
+     - 117.5
+     - 94.0
      - flat run
 
-At SS the partitions' registers are clocked within 8.6 ps of the top's mean, and at FF 9 to 22 ps after
-it, because the partition's tree shrinks less from SS to FF than the top's. The flat run reads the
-partitions with the partition flow's extraction, which leaves the via resistance out. When the first flat
-run (top run 3 with partition run 14) was repeated with sign-off's extraction, the clock arrivals moved by
-less than 1 ps (First flat timing run, Partition extraction).
+The top's skew is set by the gated clock branch of the step merge slots of partition 3, whose registers
+arrive up to 594.5 ps at SS against the top's mean of 491.2 ps (Floorplan, Clock tree, Skew). Against that
+mean the partitions' registers arrive -6.5 to +30.8 ps at SS and +1.1 to +33.1 ps at FF. ``u_part0``,
+``u_part2`` and ``u_part3`` lie within 9.0 ps of it at SS and 14.8 ps at FF, and ``u_part1`` is 30.8 ps
+late at SS and 33.1 ps at FF, because its clock pin arrives 19.7 to 35.3 ps after the other three. The
+flat run reads every partition copy with the partition's final extraction, which carries the via
+resistance with the cut resistances that sign-off sets (``flow/spef.tcl``).
 
 Reset
 -----
@@ -280,12 +301,12 @@ Every flip-flop is a scan flip-flop, and the block has four chains. Top chain ``
 through the top's own segment and a lockup latch on the top's clock, then through chain ``k`` of
 ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn to ``scan_out[k]``. Each partition chain ends
 in a lockup latch on that partition's clock, so the next segment takes the bit half a cycle later. The
-lengths and the polarity below come from the flush of the routed netlists of partition run 18 and top run 7
-(``make part-scan-flush top-scan-flush``). The chains are stitched by location and then regrouped by clock
+lengths and the polarity below come from the flush of the routed netlists of partition run 21 and top run 10
+(``make part-scan-flush top-scan-flush``), which passed on every chain with no mismatch and no unknown bit. The chains are stitched by location and then regrouped by clock
 leaf, and the polarity depends on the inverters that placement leaves between flip-flops, so it can change
 with a rebuild.
 
-.. list-table:: Chains (partition run 18 in top run 7)
+.. list-table:: Chains (partition run 21 in top run 10)
    :header-rows: 1
 
    * - chain
@@ -310,8 +331,8 @@ with a rebuild.
 Shift runs with ``scan_en`` high and ``clk`` at 10 ns (100 MHz), and every port then has a 3 ns input or
 output delay. The test enable of every clock gate is ``scan_en``, so all gated clocks run during shift.
 One load of the longest chain takes 16,768 cycles, 167.7 us. In the flat run the shift mode closes with
-+1,587.7 ps of setup at SS, from the lockup latch that ends chain 0 in ``u_part3`` to ``scan_out[0]``, and
-+6.6 ps of hold at FF. ``scan_en`` must be held at 0 in functional mode, where the constraints fix it by case
++1,574.5 ps of setup at SS, from the lockup latch that ends chain 0 in ``u_part3`` to ``scan_out[0]``, and
++8.4 ps of hold at FF. ``scan_en`` must be held at 0 in functional mode, where the constraints fix it by case
 analysis.
 
 Port budgets
@@ -358,8 +379,8 @@ must therefore drive each input at least as strongly and load each output no mor
 means a register or repeater close to the pin. Within the cycle the block keeps 487 ps for a ``vrf_`` path
 and 577 ps for an ``rt_`` path, before the 5% on-chip variation (Specification, Timing). In functional mode
 ``scan_out`` is cut by a false path, since the tester reads it only while ``scan_en`` is high. Sign-off of
-top run 7 reads the worst output at +145.3 ps of setup at SS and +53.5 ps of hold at FF, both on
-``rt_step_out_beat``.
+top run 10 reads the worst output at +155.5 ps of setup at SS, on ``vrf_opr_rsp_data``, and +51.6 ps of
+hold at FF, on ``rt_step_out_beat``.
 
 The partitions' own port budgets are internal to the block (Port budgets).
 
@@ -375,23 +396,25 @@ same abstract models, and the partition and die outlines are built on them. The 
 
 These figures rest on the SRAM models and are estimates:
 
-* every slack on a path through a macro pin, at both levels and in the flat run, among them the block's
-  worst setup path (+11.4 ps in top run 7 and in the flat run), which ends at the write data pins of a
-  spill bank
+* every slack on a path through a macro pin, at both levels and in the flat run
 * the conflict-free operand latency of 8 cycles, whose edges 3 to 5 hold only if the paths through the
   macros close (Specification, Operand latency)
 * the power of both levels and every IR drop above
 * the partition and die outlines, as far as they follow from the macro outlines
+
+The block's worst setup path passes no macro. It runs from ``rt_step_out_ready`` into the step merge's
+arbiter, with +37.2 ps in sign-off of top run 10 and +30.5 ps in the flat run.
 
 Partition timing model
 ----------------------
 
 At the top each partition is timed through its own Liberty view, which the partition flow writes from the
 routed partition and its extraction, each corner in a session of its own and from constraints without a
-driving cell. The hand-off carries one view for each corner (SS, TT and FF) and each mode. The functional
-view is written with ``scan_en`` held at 0 and has no check at the scan inputs, because the flip-flop's
-scan data check keeps a default arc that case analysis does not remove, so the session disables the check
-of the four chain heads behind the scan inputs. The shift view keeps every scan arc.
+driving cell. The hand-off carries one view for each corner (SS, TT and FF) and each mode, and beside
+them the registers' mean insertion delay of each corner. The functional view is written with ``scan_en``
+held at 0 and has no check at the scan inputs, because the flip-flop's scan data check keeps a default arc
+that case analysis does not remove, so the session disables the check of the four chain heads behind the
+scan inputs. The shift view keeps every scan arc.
 
 The top's flow and its sign-off read one view for each corner in both modes: the shift view, with the
 setup and hold checks of ``scan_in`` conditioned on ``scan_en`` (``flow/part/scan_arcs.py``). Functional
@@ -410,7 +433,11 @@ to output are moved to what the budget leaves. That view serves the flow only.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off set into ``build/handoff/``, with a manifest of its files.
+``make handoff`` writes the hand-off set into ``build/handoff/``, with a manifest of its files. On release
+1.1 it wrote every view below but stopped at the manifest, which does not know the partition's latency
+files, so the set has no manifest and no checksums, and its read-back failed on that alone. The worst
+setup and hold of each level, timed from the hand-off files, match sign-off's (Hand-off views and their
+read-back).
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +448,8 @@ Hand-off views
      - the assembled block, with the kit's cell layouts and the partition's layout merged into its four
        places, and the SRAM macros as empty cells that the chip's stream must fill
    * - LEF
-     - the block's abstract, with the outline, the signal pins and the M9 supply pins given above
+     - the block's abstract, with the outline, the signal pins (546 west, 580 east) and the supply pins
+       given above, whose ``VDD`` and ``VSS`` pins carry 31 shapes each on M9 and 218 each on M8
    * - Liberty
      - one timing view for each corner (SS, TT and FF) and mode, the functional view without arcs at the
        scan inputs and the shift view with the scan arcs
@@ -431,6 +459,9 @@ Hand-off views
      - the extracted parasitics of the top and of the partition
    * - SDC
      - the block's constraints for the functional and the shift mode
+   * - latency
+     - the mean insertion delay of the partition's registers from its clock pin at each corner
+       (``tsb_part_<corner>.latency``: 276.29 ps at SS, 209.11 ps at TT, 171.35 ps at FF)
 
 Every timing view contains the SRAMs' typical timing with its derate, so its arcs through the macros are
 estimates.
@@ -440,14 +471,11 @@ Not checked
 
 * The flat run timed SS and FF only, without slew, capacitance and fanout limits, pulse width or coupling.
   Each level's sign-off times the typical corner as well and checks slew, capacitance and pulse width
-  (the top through the partition's views). Top run 7 reads +185.6 ps of setup and +16.3 ps of hold at TT.
+  (the top through the partition's views). Top run 10 reads +172.3 ps of setup and +17.1 ps of hold at TT.
   Neither the Liberty nor the constraints limit fanout.
 * No crosstalk or signal integrity analysis was run at either level, and one set of RC rules serves the
   slow and the fast corner. In the flat run every partition copy reads the same extraction, made without
   the top's wires in the M6 bands above it.
-* The partition flow's extraction, which the flat run uses, leaves the via resistance out. In the first
-  flat run (top run 3 with partition run 14), sign-off's extraction moved the slack through the partition
-  pins by -5 to +20 ps for setup and -16 to +5 ps for hold.
 * Electromigration and dynamic IR drop were not analysed. The IR figures are static, with ideal supplies at
   the feed points.
 * The kit has no LVS deck. Sign-off traces the layout's metal and vias to the cells' pins and extracts no

@@ -557,7 +557,8 @@ Known risks
 -----------
 
 The statement of work names four risks. Each is closed by a figure of the release layouts, partition run
-18 and top run 7, which ``make risk-paths`` reports (Known risks on the release layouts).
+21 and top run 10 of release 1.1, which ``make risk-paths`` reports (Known risks on the release layouts).
+The figure of release 1.0 (partition run 18, top run 7) follows each in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -566,18 +567,22 @@ The statement of work names four risks. Each is closed by a figure of the releas
      - figure that closes it
    * - the 512-bit operand return from the east column to the west pins, with a third of M6 reserved over
        every partition
-     - worst setup slack at SS through each partition's return pins +163.0 (``u_part0``), +201.0
-       (``u_part1``), +184.6 (``u_part2``) and +231.7 ps (``u_part3``), +153.1 ps at the ``vrf_opr_rsp``
-       pins, and at least +17.4 ps of hold at FF on every leg, in the flat run; the M6 bands hold the top's
-       east-west wires over the partitions (``make targets``, M6 bands)
+     - worst setup slack at SS through each partition's return pins +185.5 (``u_part0``, 1.0: +163.0),
+       +185.3 (``u_part1``, +201.0), +224.5 (``u_part2``, +184.6) and +227.6 ps (``u_part3``, +231.7),
+       +162.2 ps at the ``vrf_opr_rsp`` pins (+153.1), and at least +13.8 ps of hold at FF on every leg
+       (+17.4), in the flat run; the M6 bands hold the top's east-west wires over the partitions, with
+       34.1% of the partition's M6 tracks free in five bands (34.1%) and no signal net of the partition
+       in them (``make targets``, M6 bands)
    * - the bank-to-collector crossbar at full rate
-     - +221.8 ps at SS from an SRAM's read data through the crossbar into the collector (estimate)
+     - +320.6 ps at SS from an SRAM's read data through the crossbar into the collector (estimate, 1.0:
+       +221.8 ps)
    * - the one-cycle compare of a returning t against the forwarded committed t
-     - +60.6 ps at SS into the compare's result register ``win_mask``, +63.0 ps from the forwarded t; the
-       testbench's collision test (back-to-back hit groups on one lane pair) exercises the forwarding
+     - +80.0 ps at SS into the compare's result register ``win_mask`` (1.0: +60.6 ps), +106.9 ps from the
+       forwarded t (+63.0 ps); the testbench's collision test (back-to-back hit groups on one lane pair)
+       exercises the forwarding
    * - an operand read in at most 10 cycles without conflicts
-     - 8 cycles in the testbench's latency run, on the RTL and on the synthesized and routed partition
-       netlists in sign-off's gate-level runs
+     - 8 cycles in the testbench's latency run (1.0: 8), on the RTL and on the synthesized and routed
+       partition netlists in sign-off's gate-level runs
 
 Estimates
 ---------

@@ -110,3 +110,11 @@ The top's own flow adds 15,450 cells to its 27,931. The hold buffers at the part
 at FF on the global routes, where the partitions' registers are clocked 11 to 23 ps after the top's
 (Top clock tree and the hold buffers it costs), so the paths from the top into a partition need that much
 more delay. The partition leaves that hold to the top (Port budgets, Hold across the boundary).
+
+Release 1.1
+-----------
+
+Release 1.1 (partition run 21, top run 10) clocks the SRAM banks ahead of their registers and repairs the
+top's hold on the routed extraction. Its classes stand beside release 1.0's in ``runs/release_1_1.rst``
+(Cells by class): 43,409 routed cells in the partition and 40,645 at the top, with 2,089 and 3,916 hold
+buffers.

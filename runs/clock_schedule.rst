@@ -94,4 +94,8 @@ At the clock tree stage every partition meets the top within 10 ps at both corne
 buffer takes 62.0 ps at SS with the buffer, against 35.5 to 42.0 ps at the other three pins, which the
 router detours in the crowded east half of the channel. The routed balance stage mends only the mean.
 The figures of top run 9 come from the flow's own timing, on the extraction that sign-off makes, with the
-partition's views of run 20.
+partition's views of run 20. Top run 10, the release 1.1 run on commit 97189db, gives the same routed figures
+as run 9 to the tenth of a picosecond. At the end of its clock tree stage the balance report reads -1.0,
++9.6, -9.5 and +1.0 ps at SS and +0.1, +9.6, -7.1 and +2.4 ps at FF, all within 10 ps. Its sign-off gives +37.2 ps of setup and
++9.0 ps of hold at the top, and 1,788 hold buffers on the paths out of the partitions, against 3,093 in
+release 1.0 (Hold buffers by endpoint).

@@ -135,4 +135,4 @@ nothing stay open::
   signoff run signoff/tsb_top.toml -j 10 --release --out build/signoff_release/tsb_top
   SIGNOFF PASS tsb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The partition's run took 40 minutes and the top's 53. Release 1.0 is tagged ``v1.0`` on commit 3182b99.
+The partition's run took 40 minutes and the top's 53. Release 1.0 is commit 3182b99.

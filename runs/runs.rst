@@ -382,6 +382,46 @@ fillers. The figures rest on the abstract SRAM models and are estimates.
      - 0
      - 12,384
      - 55.8%
+   * - 19
+     - not kept
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - 20
+     - 43,409
+     - final (flow)
+     - +14.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,309
+     - 55%
+   * - 21
+     - 43,409
+     - final (flow)
+     - +14.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,309
+     - 55%
+   * - 21
+     - 43,409
+     - sign-off (SIGNOFF PASS)
+     - +20.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,309
+     - 55.1%
 
 
 Run 1 set the outline and the first placement, with port delays of a first guess. Run 2 took the
@@ -407,6 +447,13 @@ that failed between them. ``part_route_first.rst`` records runs 7 to 14 and thei
 Run 16 took the second port budget set and the per-mode timing views, run 17 added the regrouping of the
 scan chains by clock leaf, and run 18 is run 17's flow again in the release run from an empty folder, on
 commit 3182b99, with the same figures at every stage (``runs/release.rst``).
+
+Runs 19 to 21 clock the SRAM banks ahead of their registers (Clock schedule of the banks and the balance
+between the levels, ``runs/clock_schedule.rst``). Run 19 had a single buffer at each bank and the lead
+over the mean launching register, and its stage figures were not kept. Run 20 has two buffers at each bank,
+the lead over the earliest launching register and the final extraction with cut resistance, and run 21 is
+run 20's flow again in the release 1.1 run from an empty folder, on commit 97189db, with the same figures
+at every stage (``runs/release_1_1.rst``). Its final row comes from the flow's timing on that extraction.
 
 Top runs
 --------
@@ -625,6 +672,42 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 105,656
+   * - 8
+     - not kept
+     - routed hold repair
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - 9
+     - 40,645
+     - final (flow)
+     - +36.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 105,411
+   * - 10
+     - 40,645
+     - final (flow)
+     - +36.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 105,411
+   * - 10
+     - 40,645
+     - sign-off (SIGNOFF PASS)
+     - +37.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 105,411
 
 Run 5 is the top flow on the partition of run 16, with the second budget set, the view that conditions the
 scan checks on ``scan_en`` and the budget view at the slow corner, whose flow figures are against the
@@ -633,3 +716,10 @@ and the scan chains regrouped by clock leaf, on the partition of run 17 (Top clo
 it costs). Its netlist named the trunk's nets like their drivers, which the flat run refused, so only
 its flow figures are kept. Run 7 is run 6's flow with the trunk's nets renamed, in the release run from an
 empty folder on commit 3182b99, and it passed sign-off (``runs/release.rst``).
+
+Run 8 had the banks clocked ahead with the trunk and views of release 1.0 and repaired hold only after
+routing, where 169 endpoints were short by up to 73 ps before the repair. Only that figure was kept. Run 9
+balances the trunk at SS and FF, feeds the register tree from the trunk's middle and reads the partition's
+latency files (``runs/clock_schedule.rst``). Run 10 is run 9's flow in the release 1.1 run from an empty
+folder on commit 97189db, with the same figures at every stage, and it passed sign-off
+(``runs/release_1_1.rst``).
