@@ -137,6 +137,17 @@ Sign-off figures
      - 8.7%
      - 8.5%
 
+Sign-off's report lines of the worst paths and clocks (``report.json`` of each level)::
+
+  tsb_part setup/func/SS          0.020911 ns (at least 0), rst_n to reset_n$_DFF_P_/D
+  tsb_part hold/func/FF           0.00842 ns (at least 0), opr_rsp_data[408]$_DFF_P_/QN to u_collector.g_entry[1].low_data[145]$_DFF_P_/SI
+  tsb_part port_skew/func/SS/clk  0.0077355 ns (at most 0.04685), step_in_credit$_SDFF_PP0_/CLK at 0.2889, mean 0.2966; 0 of 1396 port registers over
+  tsb_part slew/func/TT           42.242 ps (at most 60), step_in_beat_q[280]$_DFF_P_/CLK; 0 of 13217 pins over
+  tsb_top setup/func/SS          0.037176 ns (at least 0), rt_step_out_ready to u_router.u_step_merge.u_arbiter.grant[3]$_DFF_P_/D
+  tsb_top hold/func/FF           0.008995 ns (at least 0), u_part3/step_out_beat[135] to u_router.u_step_merge.g_slots[3].u_slots.g_slot[1].data[135]$_DFF_P_/D
+  tsb_top port_skew/func/SS/clk  0.021926 ns (at most 0.04685), u_router.u_step_merge.rt_step_out_beat[106]$_DFFE_PP_/CLK at 0.5131, mean 0.4912; 0 of 3240 port registers over
+  tsb_top slew/func/TT           53.936 ps (at most 60), u_router.u_step_merge.g_slots[3].u_slots.g_slot[1].data[117]$_DFF_P_/CLK; 0 of 14212 pins over
+
 The top's skew and clock slew come from the step merge's gated branches behind partition 3, whose nets
 the router takes over the partitions (Floorplan, Clock tree, Skew). The worst clock slew at TT is at a
 leaf of that branch (``g_slots[3]``, 53.9 ps against a limit of 60 ps). The worst functional port skew is
