@@ -210,9 +210,11 @@ shift-mode port delays. The 10.4 ps bought no hold buffers elsewhere. They are t
 rebuilt tree and are listed as open (``part_setup_margin``). Every other setup path of the partition keeps
 at least the +31.3 ps of release 1.0, and the operand request inputs keep exactly that figure.
 
-The partition's hold margin fell by 0.3 ps and stays above the repair's aim, and the tightest partition side
-of the port budgets fell by 17.2 ps and stays positive. The cause of the second figure was not traced
-beyond the late clock pin of ``u_part1``.
+The partition's hold margin fell by 0.3 ps and stays above the repair's aim. The tightest partition side
+of the port budgets fell by 17.2 ps and stays positive. It is ``opr_req_tag[2]`` into ``u_part1`` at
++23.4 ps, and the same pin keeps +35.8 to +36.3 ps in the other three copies (``runs/flat_ports.tsv``), so
+12.6 ps of the fall go with ``u_part1``'s late clock pin (``trunk_balance`` in ``signoff/pending``). The
+rest was not traced.
 
 Cells by class
 --------------
@@ -406,8 +408,8 @@ no locked copy beside them.
 Not checked
 -----------
 
-* The cause of the drop of the tightest partition side of the port budgets, from +40.6 to +23.4 ps at the
-  operand request inputs of ``u_part1``, was not traced beyond that partition's late clock pin.
+* Of the drop of the tightest partition side of the port budgets, from +40.6 to +23.4 ps, only the 12.6 ps
+  between ``u_part1`` and the other copies was traced, to that partition's late clock pin.
 * The partition's 1,043 added SLVT cells and the top's worse functional port skew were not traced to
   their paths.
 * Release 1.0's power by class comes from its layouts rebuilt from commit 3182b99 and sign-off's power
