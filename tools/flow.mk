@@ -10,3 +10,6 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES)
 EQUIVALENCE = eqcheck
 EQUIVALENCE_REFERENCE = gatesyn ref
+# the place and route tool's own commands, which every layout stage sources
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
