@@ -69,7 +69,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/keys/synth.key
 	scripts/cell_counts.sh $@ | tee $(@D)/reports/synth_counts.txt
 
 # partition floorplan with its sram columns, pins, taps, power grid and scan flip-flops
-LAYOUT_COMMON := flow/common.tcl flow/part/settings.tcl tools/flow.mk flow/kit.mk
+LAYOUT_COMMON := flow/common.tcl flow/part/settings.tcl tools/flow.mk tools/layout_hooks.tcl flow/kit.mk flow/clock_routing.tcl
 $(PART)/keys/floorplan.key: $(PART)/synth.v constraints/tsb_part.sdc $(LAYOUT_COMMON) \
   flow/part/floorplan.tcl flow/part/pins.tcl flow/part/pdn.tcl flow/scan_swap.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS) $(PART_MACROS)

@@ -3,6 +3,11 @@ set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 set_thread_count $::env(NUM_CORES)
 
+# the layout tool's own commands, where the flow runs in it
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_kit {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {

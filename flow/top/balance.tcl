@@ -2,29 +2,57 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
 
-read_corner_libraries slow
+read_both_corners
 read_db $::env(ROUTE_DB)
 read_modes_propagated
-define_corner_scenes slow
+define_both_corners
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow/clock_routing.tcl
 
 # The tree builder balances on estimated wires against the latency of the partition's routed view. The
-# balance is checked here on the routed wires as sign-off extracts them, and mended once: where the
-# partitions' registers are clocked late, the top's branches are delayed behind the point where they
-# leave the partitions' path; where they are early, each partition's clock pin gets its own delay.
+# balance is measured here on the routed wires as sign-off extracts them, at SS and FF, and mended once.
+# First the trunk's taps, pin drivers and delay cells are sized again, which moves single partitions,
+# the columns and the register tree by a few ps at a time. Then, where the partitions' registers are still clocked late on the mean, the top's branches are
+# delayed behind the point where they leave the partitions' path; where they are early, each
+# partition's clock pin gets its own delay.
 set block [ord::get_db_block]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set delay_cell BUFx4_ASAP7_75t_L
 
 read_spef $::env(ROUTED_SPEF)
-set latency [partition_latency [partition_view slow]]
-set top_mean [mean_clock_arrival clk func_slow]
-set skews [lmap name $partitions { expr {[pin_arrival $name/clk func_slow] + $latency - $top_mean} }]
-set mean [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
+set latency [dict create slow [partition_latency [partition_view slow]] fast [partition_latency [partition_view fast]]]
+set skews [partition_skews]
+report_skews balance $skews
 puts [format "balance: routed skew of the partitions' registers against the top's %s ps" \
-  [join [lmap skew $skews { format %+.1f $skew }] {, }]]
+  [join [lmap skew [lrange $skews 0 3] { format %+.1f $skew }] {, }]]
+
+# Trunk sizes on the extracted wires, whose parasitics stay as they are, where a partition misses the
+# target of 10 ps at either corner, inside the router's session of edits so that the nets of resized
+# cells are routed again.
+global_route -start_incremental
+set sized [concat [trunk_cells] [delay_cells]]
+set sizes_before [lmap name $sized { [[$block findInst $name] getMaster] getName }]
+set balance_target 10.0
+if {[worst_offset $skews] > $balance_target} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    size_trunk {clock_tap_west clock_tap_east} $tap_sizes {}
+    size_trunk [lrange [trunk_cells] 2 end] $pin_sizes {}
+    size_trunk [delay_cells] $delay_sizes {}
+  }
+}
+set resized 0
+foreach name $sized before $sizes_before {
+  set after [[[$block findInst $name] getMaster] getName]
+  if {$after ne $before} {
+    puts "balance: $name $before -> $after"
+    incr resized
+  }
+}
+set skews [partition_skews]
+report_skews balance $skews
+set mean [expr {[tcl::mathop::+ {*}[lrange $skews 0 3]] / 4.0}]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -84,9 +112,10 @@ proc delay_chain {loads count name} {
 # front of a partition's clock pin. A change goes in only where it brings the skew nearer to 0.
 set unit [expr {$mean > 0 ? 36.0 : 60.0}]
 set count [expr {round(abs($mean) / $unit)}]
-if {$count > 0} {
-  global_route -start_incremental
-  if {$mean > 0} {
+if {$count > 0 || $resized > 0} {
+  if {$count == 0} {
+    puts [format "balance: a mean skew of %+.1f ps is left as it is" $mean]
+  } elseif {$mean > 0} {
     set index 0
     foreach {net loads} [top_branches] {
       delay_chain $loads $count clock_balance_$index
@@ -101,10 +130,11 @@ if {$count > 0} {
   }
   detailed_placement
   check_placement
+  apply_clock_rules M4-M7 {tsb_part}
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 } else {
-  set count 0
+  global_route -end_incremental
   puts [format "balance: a mean skew of %+.1f ps is left as it is" $mean]
 }
 
@@ -116,7 +146,7 @@ if {[file exists $reports/balance_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
-puts "balance: $count delay buffers added, $violations routing violations left"
+puts "balance: $resized trunk cells resized, $count delay buffers added, $violations routing violations left"
 check_supplies 0
 
 # Timing after the change is left to the next stage, which reads the saved layout and its extraction.

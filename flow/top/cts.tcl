@@ -9,10 +9,12 @@ define_both_corners
 source $flow/bank_clocks.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow/clock_routing.tcl
 
-# the tree's upper levels run on m5, whose resistance is well below the platform's clock estimate
-set_wire_rc -clock -layer M5
+# The tree is estimated with the wire that the router gives the nets above the leaves, 22 ohm and
+# 0.15 fF a micron with its vias as extracted on the routed top, well below the platform's clock figure.
+set_wire_rc -clock -resistance 2.2e-2 -capacitance 1.5e-1
 
 # The tree has two parts. The builder makes the register tree of the channel from the clock port, with
 # the partitions and the spill banks off it. The partitions then get a trunk of their own along the middle
@@ -72,6 +74,57 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The trunk's cells stand on the nearest free site of a row, held there, and the legalizer moves the
+# logic out of their way. Left to legalization in the crowded east half, two pin drivers had moved 20
+# and 42 um from their pins, and the tap net took the detour.
+proc fixed_boxes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+proc fix_on_site {inst x y} {
+  # room for the largest size that the trunk's sizing may give the cell
+  set master [$inst getMaster]
+  set width [expr {max([$master getWidth], [[[ord::get_db] findMaster BUFx24_ASAP7_75t_L] getWidth])}]
+  set height [$master getHeight]
+  set ::wanted_y $y
+  set rows [lsort -command {apply {{a b} {
+    expr {abs([[$a getBBox] yMin] - $::wanted_y) - abs([[$b getBBox] yMin] - $::wanted_y)}
+  }}} [$::block getRows]]
+  set boxes [fixed_boxes]
+  foreach row [lrange $rows 0 5] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set base [expr {$x - ($x - [$box xMin]) % $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach candidate [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+        set free 1
+        foreach fixed $boxes {
+          lassign $fixed x0 y0 x1 y1
+          if {$candidate < $x1 && $candidate + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $candidate $row_y
+          $inst setPlacementStatus FIRM
+          return
+        }
+      }
+    }
+  }
+  error "cts: no free site for [$inst getName] near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
 # a new net is named after its driver with a suffix, since a net and an instance of one name are taken
 # for each other in a parasitics file
 proc clock_net {name} {
@@ -106,11 +159,14 @@ foreach {column north south} {west u_part0 u_part2 east u_part1 u_part3} {
 set trunk_x [expr {[$port_box xMax] + [ord::microns_to_dbu 6]}]
 set middle_x [expr {([lindex [dict get $taps west] 0] + [lindex [dict get $taps east] 0]) / 2}]
 set trunk [clock_cell BUFx16f_ASAP7_75t_L clock_trunk $port_net $trunk_x $channel_y]
+fix_on_site $trunk $trunk_x $channel_y
 set middle [clock_cell BUFx16f_ASAP7_75t_L clock_trunk_middle [[$trunk findITerm Y] getNet] $middle_x $channel_y]
+fix_on_site $middle $middle_x $channel_y
 set middle_net [[$middle findITerm Y] getNet]
 dict for {column tap_place} $taps {
   lassign $tap_place x y pins
   set tap [clock_cell BUFx16f_ASAP7_75t_L clock_tap_$column [[$middle findITerm Y] getNet] $x $y]
+  fix_on_site $tap $x $y
 
   # a driver beside each clock pin keeps the edge at the partition sharp
   foreach pin $pins {
@@ -118,6 +174,7 @@ dict for {column tap_place} $taps {
     lassign [$pin getAvgXY] found pin_x pin_y
     set driver [clock_cell BUFx12f_ASAP7_75t_L clock_pin_$name [[$tap findITerm Y] getNet] \
       $pin_x [expr {$pin_y + ($pin_y < $y ? 1 : -1) * [ord::microns_to_dbu 2]}]]
+    fix_on_site $driver $pin_x [expr {$pin_y + ($pin_y < $y ? 1 : -1) * [ord::microns_to_dbu 2]}]
     $pin connect [[$driver findITerm Y] getNet]
   }
 }
@@ -142,19 +199,6 @@ estimate_parasitics -placement
 # the register tree's root, or in front of a column's tap, wherever it lowers the largest offset of a
 # partition's registers from the top's mean at either corner, until none does.
 set latency [dict create slow [partition_latency [partition_view slow]] fast [partition_latency [partition_view fast]]]
-proc partition_skews {} {
-  set skews {}
-  foreach corner {slow fast} {
-    set top_mean [mean_clock_arrival clk func_$corner]
-    foreach name $::partitions {
-      lappend skews [expr {[pin_arrival $name/clk func_$corner] + [dict get $::latency $corner] - $top_mean}]
-    }
-  }
-  return $skews
-}
-proc worst_offset {skews} {
-  tcl::mathfunc::max {*}[lmap skew $skews { expr {abs($skew)} }]
-}
 
 # a delay cell in front of a buffer's input, placed on it, and its removal
 proc insert_delay {target master name} {
@@ -205,11 +249,6 @@ set step 1
 set added [list [$feed_cell getName]]
 detailed_placement
 estimate_parasitics -placement
-proc report_skews {skews} {
-  puts [format "cts: partitions' registers against the top's: %s ps at SS, %s ps at FF" \
-    [join [lmap skew [lrange $skews 0 3] { format %+.1f $skew }] {, }] \
-    [join [lmap skew [lrange $skews 4 7] { format %+.1f $skew }] {, }]]
-}
 
 # Whole delay cells go in front of the register tree's chain while the partitions are late, or in front
 # of both taps while they are early, as long as one more is expected to lower the worst offset over both
@@ -217,7 +256,7 @@ proc report_skews {skews} {
 set shift [dict create register_root {24.0 14.0} taps {-24.0 -14.0}]
 while {1} {
   set skews [partition_skews]
-  report_skews $skews
+  report_skews cts $skews
   set mean [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
   set kind [expr {$mean > 0 ? "register_root" : "taps"}]
   lassign [dict get $shift $kind] slow fast
@@ -252,7 +291,7 @@ proc try_delay {target master name} {
   if {[worst_offset $skews] < $worst - 0.5} {
     puts [format "cts: %s in front of %s, worst offset %.1f -> %.1f ps" $master [$target getName] $worst \
       [worst_offset $skews]]
-    report_skews $skews
+    report_skews cts $skews
     return $delay
   }
   remove_delay $delay $target
@@ -278,6 +317,17 @@ foreach {name target} $targets {
 detailed_placement
 estimate_parasitics -placement
 puts "cts: [llength $added] delay cells balance the trunk against the register tree"
+
+# trunk sizes
+for {set pass 0} {$pass < 2} {incr pass} {
+  size_trunk {clock_tap_west clock_tap_east} $tap_sizes {}
+  size_trunk [lrange [trunk_cells] 2 end] $pin_sizes {}
+  size_trunk [delay_cells] $delay_sizes {}
+}
+report_skews cts [partition_skews]
+puts "cts: trunk sizes [join [lmap name [concat [trunk_cells] [delay_cells]] { string cat $name = [[[$block findInst $name] getMaster] getName] }] {, }]"
+detailed_placement
+estimate_parasitics -placement
 
 # the top's scan segments regrouped by clock leaf, ahead of the hold repair
 source $flow/scan_reorder.tcl
@@ -320,5 +370,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold
 report_scenes cts slow
 report_scenes cts fast
 report_design_area
+
+apply_clock_rules M4-M7 {tsb_part}
 
 save_stage cts

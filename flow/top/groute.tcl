@@ -13,6 +13,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # partition abstracts leave open; M8 and M9 carry power only. Clock nets above the leaves stay on M4 and up.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow/clock_routing.tcl
+route_clock_first M4-M7 {tsb_part}
 
 # a route that ends with overflow stops the flow, with the congestion map in the reports
 set congestion $reports/groute_congestion.rpt

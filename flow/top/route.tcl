@@ -9,6 +9,8 @@ define_corner_scenes slow
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow/clock_routing.tcl
+route_clock_first M4-M7 {tsb_part}
 
 # detailed routing on the guides of the global route, up to M7
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -18,11 +18,13 @@ report_partition_balance func_$corner
 report_bank_clocks routed [list func_$corner]
 report_scenes routed $corner
 
+source $flow/clock_routing.tcl
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -end_incremental
+route_clock_first M4-M7 {tsb_part}
 detailed_route -output_drc $reports/hold_${corner}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 set violations 0
 if {[file exists $reports/hold_${corner}_drc.rpt]} {

@@ -18,11 +18,13 @@ read_spef $::env(ROUTED_SPEF)
 write_worst_paths $reports/setup_slow_before_paths.txt func_slow 200
 report_scenes routed slow
 
+source $flow/clock_routing.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement
 global_route -end_incremental
+route_clock_first M4-M7 {tsb_part}
 detailed_route -output_drc $reports/setup_slow_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 set violations 0
 if {[file exists $reports/setup_slow_drc.rpt]} {

@@ -141,3 +141,91 @@ proc report_partition_balance {scene} {
       $scene $name $arrival [expr {$arrival + $latency}] $top_mean [expr {$arrival + $latency - $top_mean}]]
   }
 }
+
+# offsets of each partition's registers from the mean of the top's, at SS then at FF, from the
+# partition's mean insertion delay at each corner (::latency)
+proc partition_skews {} {
+  set skews {}
+  foreach corner {slow fast} {
+    set top_mean [top_mean $corner]
+    foreach name $::partitions {
+      lappend skews [expr {[pin_arrival $name/clk func_$corner] + [dict get $::latency $corner] - $top_mean}]
+    }
+  }
+  return $skews
+}
+
+# The mean over the top's registers takes seconds, so it is measured once and then moved by the change of
+# arrival at the register tree's root, below which nothing changes while the trunk is balanced.
+proc register_root_pin {} {
+  set net [[[$::block findInst clock_delay_0] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "balance: clock_delay_0 drives no register tree"
+}
+proc refresh_top_mean {} {
+  set ::top_means {}
+  foreach corner {slow fast} {
+    dict set ::top_means $corner [list [mean_clock_arrival clk func_$corner] [pin_arrival [register_root_pin] func_$corner]]
+  }
+}
+proc top_mean {corner} {
+  if {![info exists ::top_means]} {
+    refresh_top_mean
+  }
+  lassign [dict get $::top_means $corner] mean root
+  expr {$mean + [pin_arrival [register_root_pin] func_$corner] - $root}
+}
+
+proc worst_offset {skews} {
+  tcl::mathfunc::max {*}[lmap skew $skews { expr {abs($skew)} }]
+}
+
+proc report_skews {stage skews} {
+  puts [format "%s: partitions' registers against the top's: %s ps at SS, %s ps at FF" $stage \
+    [join [lmap skew [lrange $skews 0 3] { format %+.1f $skew }] {, }] \
+    [join [lmap skew [lrange $skews 4 7] { format %+.1f $skew }] {, }]]
+}
+
+# Each named cell of the trunk takes the size among its kin that lowers the worst offset over both
+# corners. A size step moves a partition by 2 to 8 ps, finer than a delay cell, and evens out the
+# columns, whose wires differ (the middle buffer's west branch also carries the register tree's feed).
+proc size_trunk {names sizes update} {
+  refresh_top_mean
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set best [[$inst getMaster] getName]
+    set best_offset [worst_offset [partition_skews]]
+    foreach size $sizes {
+      if {$size eq $best} continue
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      eval $update
+      set offset [worst_offset [partition_skews]]
+      if {$offset < $best_offset - 0.3} {
+        set best $size
+        set best_offset $offset
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    eval $update
+  }
+}
+
+proc trunk_cells {} {
+  concat {clock_tap_west clock_tap_east} [lmap name $::partitions { string cat clock_pin_ $name }]
+}
+
+# the delay cells between the trunk and the register tree or the taps, whose sizes move the partitions
+# against the top's registers as a whole
+proc delay_cells {} {
+  lsort -dictionary [lmap inst [$::block getInsts] {
+    if {![string match clock_delay_* [$inst getName]]} continue
+    $inst getName
+  }]
+}
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tap_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set pin_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -1,7 +1,7 @@
 # top floorplan through the assembled GDS, and the floorplan's IR analysis of both levels; included by the
 # Makefile, whose variables (LAYOUT, OPENROAD, KEY, PART, TOP, ...) it uses
 
-TOP_FLOW := flow/common.tcl tools/flow.mk flow/kit.mk
+TOP_FLOW := flow/common.tcl tools/flow.mk tools/layout_hooks.tcl flow/kit.mk flow/clock_routing.tcl
 PART_VIEWS = MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))"
 
 # the top is laid out with the partition's hand-off abstract once the partition flow has written it, and
@@ -29,22 +29,24 @@ $(TOP)/floorplan.odb: $(TOP)/keys/floorplan.key
 $(TOP)/floorplan.def $(TOP)/floorplan.v: $(TOP)/floorplan.odb
 
 # placement of the top's own cells around the partition abstracts
-$(TOP)/keys/place.key: $(TOP)/floorplan.odb constraints/tsb_top.sdc $(TOP_FLOW) flow/top/place.tcl FORCE
+$(TOP)/keys/place.key: $(TOP)/floorplan.odb constraints/tsb_top.sdc $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/place.tcl \
+  flow/top/repeaters.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/place.odb: $(TOP)/keys/place.key
 	@mkdir -p $(@D)/logs
-	FLOORPLAN=$(TOP)/floorplan.odb PART_LEF=$(TOP_PART_LEF) $(LAYOUT) flow/top/place.tcl > $(@D)/logs/place.log 2>&1 \
+	FLOORPLAN=$(TOP)/floorplan.odb PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW="$(PART_LIB_SLOW)" $(LAYOUT) flow/top/place.tcl > $(@D)/logs/place.log 2>&1 \
 	  || { tail -20 $(@D)/logs/place.log; exit 1; }
 	grep -E '^(timing|utilization):' $(@D)/logs/place.log
 $(TOP)/place.def $(TOP)/place.v: $(TOP)/place.odb
 
 # scan at the top: scan flip-flops, the top's segment of every chain ahead of the partitions' and the
 # scan enable's buffer tree
-$(TOP)/keys/scan.key: $(TOP)/place.odb constraints/tsb_top.sdc $(TOP_FLOW) flow/scan_swap.tcl flow/top/scan.tcl FORCE
+$(TOP)/keys/scan.key: $(TOP)/place.odb constraints/tsb_top.sdc $(PART_LIB_SLOW) $(TOP_FLOW) flow/scan_swap.tcl \
+  flow/top/scan.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/scan.odb: $(TOP)/keys/scan.key
 	@mkdir -p $(@D)/logs
-	PLACED_DB=$(TOP)/place.odb $(LAYOUT) flow/top/scan.tcl > $(@D)/logs/scan.log 2>&1 \
+	PLACED_DB=$(TOP)/place.odb PART_LIB_SLOW="$(PART_LIB_SLOW)" $(LAYOUT) flow/top/scan.tcl > $(@D)/logs/scan.log 2>&1 \
 	  || { tail -20 $(@D)/logs/scan.log; exit 1; }
 	grep -E '^(scan|timing):' $(@D)/logs/scan.log
 $(TOP)/scan.def $(TOP)/scan.v: $(TOP)/scan.odb
@@ -110,7 +112,7 @@ $(TOP)/%.spef: $(TOP)/keys/%_spef.key
 	  > $(TOP)/logs/$*_spef.log 2>&1 || { tail -20 $(TOP)/logs/$*_spef.log; exit 1; }
 
 # clock balance between the top's registers and the partitions' on extracted wires
-$(TOP)/keys/balance.key: $(TOP)/route.odb $(TOP)/route.spef $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LATENCIES) \
+$(TOP)/keys/balance.key: $(TOP)/route.odb $(TOP)/route.spef $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(PART_LATENCIES) \
   $(TOP_FLOW) flow/top/balance.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/balance.odb: $(TOP)/keys/balance.key
