@@ -1,6 +1,6 @@
-# repair cells of the routed top by the synthesized net they serve; included by the Makefile after
-# flow/top/top.mk, whose variables (TOP, TOP_PART_LEF, PART_LIB_SLOW, TOP_MACROS, ...) it uses. Another
-# layout is read by naming its files, e.g. make top-repair-nets REPAIRS_TOP_DEF=... REPAIRS_TOP_STAGES=
+# repair cells and placement repeaters of the routed top by the synthesized net they serve; included by the
+# Makefile after flow/top/top.mk, whose variables (TOP, TOP_PART_LEF, PART_LIB_SLOW, TOP_MACROS, ...) it uses.
+# Another layout is read by naming its files, e.g. make top-repair-nets REPAIRS_TOP_DEF=... REPAIRS_TOP_STAGES=
 REPAIR_NETS := scripts/repair_nets.tcl
 REPAIRS_TOP_OUT ?= $(TOP)/repair_nets.txt
 REPAIRS_TOP_DEF ?= $(TOP)/final/tsb_top.def

@@ -13,6 +13,9 @@ set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^SDFH} $master_name]} continue
+
+  # Macros are left alone. A hardened partition is sequential in its timing view and has its own chains.
+  if {[[$inst getMaster] isBlock]} continue
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
     if {[[$inst getMaster] isSequential]} {
       lappend kept [$inst getName]
@@ -40,10 +43,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# clock gates and the srams are the only other sequential cells allowed
+# clock gates are the only other sequential cells allowed
 foreach name $kept {
   set master_name [[[$block findInst $name] getMaster] getName]
-  if {![regexp {^(ICG|fakeram)} $master_name]} {
+  if {![regexp {^ICG} $master_name]} {
     error "scan: $name ($master_name) has no scan twin"
   }
 }

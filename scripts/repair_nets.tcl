@@ -516,6 +516,7 @@ set classes {
   remap {^remap\d+$}
   hold {^hold\d+$}
   lockup {^scan_lockup_(top_)?\d+$}
+  repeater {^repeater\d+$}
 }
 set repair_classes {rebuffer load_slew wire remap}
 proc flow_class {name} {
@@ -703,27 +704,30 @@ proc wire_lengths {net} {
   return $lengths
 }
 
-# repair cells and their roots
+# repair cells, the repeaters that the placement stage plans, and their roots
 set repair_cells {}
+set repeater_cells {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   if {[info exists synth_master($name)]} continue
   if {[flow_class $name] in $repair_classes} {
     lappend repair_cells $inst
+  } elseif {[flow_class $name] eq "repeater"} {
+    lappend repeater_cells $inst
   }
 }
 if {![llength $repair_cells]} {
   fail "$def has no repair cell"
 }
 set root_keys {}
-foreach inst $repair_cells {
+foreach inst [concat $repair_cells $repeater_cells] {
   set root [root_of $inst]
   if {![info exists tree_seen($root)]} {
     set tree_seen($root) 1
     lappend root_keys $root
   }
 }
-puts "repair_nets: [llength $repair_cells] repair cells traced to [llength $root_keys] drivers ([elapsed] s)"
+puts "repair_nets: [llength $repair_cells] repair cells and [llength $repeater_cells] repeaters traced to [llength $root_keys] drivers ([elapsed] s)"
 
 # each tree forward from its root through the flow's buffers and inverters to its loads
 set timing [expr {$libs ne "" && $sdc ne ""}]
@@ -1031,7 +1035,7 @@ proc figure {value format} {
 }
 
 # the table
-set columns {bus bits repair rebuffer load_slew wire remap hold fanout sinks box_um reach_um reach_mean_um
+set columns {bus bits repair rebuffer load_slew wire remap hold repeater fanout sinks box_um reach_um reach_mean_um
   routed_um routed_per_bit_um layer slew_ps cap_ff slack_ps}
 foreach label $stage_labels {
   lappend columns "at_$label"
@@ -1039,12 +1043,13 @@ foreach label $stage_labels {
 set lines [list $columns]
 set total_repair 0
 set total_hold 0
+set total_repeater 0
 foreach summary $buses {
   set counts [dict get $summary counts]
   set bits [dict get $summary bits]
   lassign [dict get $summary box] x0 y0 x1 y1
   set line [list [dict get $summary bus] $bits [dict get $summary repair]]
-  foreach class {rebuffer load_slew wire remap hold} {
+  foreach class {rebuffer load_slew wire remap hold repeater} {
     lappend line [dict_value $counts $class]
   }
   lappend line [dict get $summary fanout] [dict get $summary sinks] \
@@ -1059,9 +1064,13 @@ foreach summary $buses {
   lappend lines $line
   incr total_repair [dict get $summary repair]
   incr total_hold [dict_value $counts hold]
+  incr total_repeater [dict_value $counts repeater]
 }
 if {$total_repair != [llength $repair_cells]} {
   fail "the buses hold $total_repair repair cells, the layout [llength $repair_cells]"
+}
+if {$total_repeater != [llength $repeater_cells]} {
+  fail "the buses hold $total_repeater repeaters, the layout [llength $repeater_cells]"
 }
 
 proc table_text {lines} {
@@ -1098,7 +1107,7 @@ if {$timing} {
 } else {
   puts $stream "timing not run"
 }
-puts $stream "repair cells $total_repair, hold buffers in their trees $total_hold, nets [llength $net_rows], buses [llength $buses]"
+puts $stream "repair cells $total_repair, repeaters $total_repeater, hold buffers in their trees $total_hold, nets [llength $net_rows], buses [llength $buses]"
 puts $stream ""
 puts -nonewline $stream [table_text $lines]
 close $stream
@@ -1106,7 +1115,7 @@ close $stream
 # one row per net, tab separated
 set nets_out [file rootname $out]_nets.tsv
 set stream [open $nets_out w]
-puts $stream [join {bus net synthesized driver repair hold fanout sinks reach_um routed_um layer slew_ps cap_ff slack_ps} \t]
+puts $stream [join {bus net synthesized driver repair hold repeater fanout sinks reach_um routed_um layer slew_ps cap_ff slack_ps} \t]
 set keyed [lmap row $net_rows { list [dict get $row display] $row }]
 foreach row [lmap pair [lsort -dictionary -index 0 $keyed] { lindex $pair 1 }] {
   set counts [dict get $row counts]
@@ -1119,9 +1128,10 @@ foreach row [lmap pair [lsort -dictionary -index 0 $keyed] { lindex $pair 1 }] {
     incr wire $length
   }
   puts $stream [join [list [dict get $row bus] [dict get $row display] [dict get $row net] [dict get $row driver] $repair \
-    [dict_value $counts hold] [dict get $row fanout] [dict get $row sinks] [format %.1f [um [dict get $row reach]]] \
+    [dict_value $counts hold] [dict_value $counts repeater] [dict get $row fanout] [dict get $row sinks] \
+    [format %.1f [um [dict get $row reach]]] \
     [format %.1f [um $wire]] [main_layer [dict get $row layers] $wire] [figure [dict get $row slew] %.1f] \
     [figure [dict get $row cap] %.2f] [figure [dict get $row slack] %.1f]] \t]
 }
 close $stream
-puts "repair_nets: [llength $repair_cells] repair cells on [llength $net_rows] nets of [llength $buses] buses, written to $out ([elapsed] s)"
+puts "repair_nets: [llength $repair_cells] repair cells and [llength $repeater_cells] repeaters on [llength $net_rows] nets of [llength $buses] buses, written to $out ([elapsed] s)"

@@ -2,6 +2,9 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 
 read_libraries
+if {$::env(PART_LIB_SLOW) ne ""} {
+  read_liberty $::env(PART_LIB_SLOW)
+}
 read_lef $::env(PART_LEF)
 read_db $::env(FLOORPLAN)
 read_constraints $::env(SDC_FILE)
@@ -9,9 +12,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# settings of the layout tool, which the database keeps for the later stages
+if {[info commands top_repair_hook] ne ""} {
+  top_repair_hook
+}
+
 # The partitions and banks stay fixed; the top's cells gather in the channel next to the pins they serve.
+# The partition's view brings every interface path into the timing, so a fifth of the endpoints rather
+# than the default tenth weight the nets, to keep the top's own late paths weighted.
 set density 0.7
-global_placement -timing_driven -density $density
+global_placement -timing_driven -timing_driven_nets_percentage 20 -density $density
+
+source $flow/top/repeaters.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -2,6 +2,9 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 
 read_libraries
+if {$::env(PART_LIB_SLOW) ne ""} {
+  read_liberty $::env(PART_LIB_SLOW)
+}
 read_db $::env(PLACED_DB)
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
