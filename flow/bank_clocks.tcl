@@ -159,3 +159,138 @@ proc report_bank_clocks {stage scenes} {
     }
   }
 }
+
+# Port registers clocked ahead. An input port in shift mode changes as early as the mean clock arrival,
+# and that reference takes the early derate while the capturing register takes the late one, so every
+# capture register at a port needs about 30 ps of hold delay at FF. On the ports whose budgets leave
+# least room those hold buffers cost the setup margin of the level. Such registers, and the latches and
+# registers behind the outputs that are short of setup, are taken one or more tree levels up instead.
+
+# the odb instance of a timer cell, whose name may carry escaped brackets
+proc db_instance {cell} {
+  set block [ord::get_db_block]
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "port clocks: no instance $name"
+  }
+  return $inst
+}
+
+proc clock_pin_of {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
+  }
+  error "port clocks: [get_full_name $cell] has no clock pin"
+}
+
+# {instance clock_pin} of the capture registers of inputs that are short of setup room and fail shift
+# hold at FF, and of the launching elements of outputs that are short of setup
+proc early_port_registers {input_limit output_limit} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} { lappend inputs $port }
+  }
+  set found {}
+  set tight {}
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -from $inputs -slack_max $input_limit \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    lappend tight $pin
+  }
+  if {[llength $tight]} {
+    foreach path [find_timing_paths -path_delay min -scenes shift_fast -to $tight -slack_max 0 \
+                    -group_path_count 2000 -endpoint_path_count 1] {
+      if {![get_property [get_property $path startpoint] is_port]} continue
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      dict set found [get_full_name $cell] [list [db_instance $cell] [clock_pin_of $cell]]
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -to [all_outputs] -slack_max $output_limit \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    dict set found [get_full_name $cell] [list [db_instance $cell] [clock_pin_of $cell]]
+  }
+  return [dict values $found]
+}
+
+# The registers of each leaf are moved onto a buffer that stands beside a tree buffer on the walk from
+# their leaf buffer up to the root, on that tree buffer's input net, as for the banks. The walk goes up
+# until the lead over their own leaf reaches lead_fast at FF and stops below lead_slow_limit at SS, which
+# keeps the registers within the port skew limit. A group whose lead stays under lead_least keeps its leaf.
+proc hang_port_registers {registers feed_master name_prefix lead_fast lead_slow_limit lead_least} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach entry $registers {
+    lassign $entry inst pin
+    dict lappend groups [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getName] $entry
+  }
+  set index 0
+  set moved 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findNet $leaf_name]
+    set pins [lmap entry $members { lindex $entry 1 }]
+    set iterms [lmap entry $members { [lindex $entry 0] findITerm [get_property [lindex $entry 1] lib_pin_name] }]
+    set before [lmap scene {func_fast func_slow} { lmap pin $pins { clock_arrival $pin $scene } }]
+
+    set walk {}
+    set driver [bank_net_driver $leaf]
+    while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set feed [[$driver findITerm A] getNet]
+      lappend walk [list $feed $driver]
+      set driver [bank_net_driver $feed]
+    }
+
+    set feeder [odb::dbInst_create $block $feed_master ${name_prefix}_feed_$index]
+    set net [odb::dbNet_create $block ${name_prefix}_$index]
+    $net setSigType CLOCK
+    [$feeder findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $feeder setPlacementStatus PLACED
+
+    set chosen ""
+    foreach step $walk {
+      lassign $step feed anchor
+      $feeder setLocation {*}[$anchor getLocation]
+      [$feeder findITerm A] connect $feed
+      estimate_parasitics -placement
+      set after [lmap scene {func_fast func_slow} { lmap pin $pins { clock_arrival $pin $scene } }]
+      [$feeder findITerm A] disconnect
+      set fast [tcl::mathfunc::min {*}[lmap old [lindex $before 0] new [lindex $after 0] { expr {$old - $new} }]]
+      set slow [tcl::mathfunc::max {*}[lmap old [lindex $before 1] new [lindex $after 1] { expr {$old - $new} }]]
+      if {$slow > $lead_slow_limit} break
+      set chosen [list $feed $anchor $fast $slow]
+      if {$fast >= $lead_fast} break
+    }
+
+    if {$chosen eq "" || [lindex $chosen 2] < $lead_least} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $net
+      puts [format "port clocks: %d registers on %s keep their leaf" [llength $members] $leaf_name]
+      continue
+    }
+    lassign $chosen feed anchor fast slow
+    $feeder setLocation {*}[$anchor getLocation]
+    [$feeder findITerm A] connect $feed
+    puts [format "port clocks: %s (%d registers, first %s) on %s fed beside %s from %s, lead %.1f ps at FF, %.1f ps at SS" \
+      $leaf_name [llength $members] [get_full_name [lindex $pins 0]] [$feeder getName] [$anchor getName] \
+      [$feed getName] $fast $slow]
+    incr index
+    incr moved [llength $members]
+  }
+  estimate_parasitics -placement
+  puts "port clocks: $moved registers on $index feeds"
+}

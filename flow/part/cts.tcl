@@ -11,6 +11,7 @@ source $flow/bank_clocks.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+source $flow/clock_routing.tcl
 
 # the tree's upper levels run on m5, whose resistance is well below the platform's clock estimate
 set_wire_rc -clock -layer M5
@@ -110,6 +111,17 @@ set bank_lead_slow_limit 150.0
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# port registers ahead of their leaves, before the banks take their leads from the launching registers
+set port_input_room 170
+set port_output_room 30
+set port_lead_fast 30.0
+set port_lead_slow_limit 30.0
+set port_lead_least 8.0
+hang_port_registers [early_port_registers $port_input_room $port_output_room] \
+  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_port $port_lead_fast $port_lead_slow_limit $port_lead_least
+read_modes
+
 hang_banks $banks $leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
   sram_clock $bank_lead_fast $bank_lead_slow_limit
 global_connect
@@ -142,6 +154,7 @@ estimate_parasitics -placement
 read_modes
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
+report_clock_tree cts
 report_bank_clocks cts {func_fast func_slow}
 report_cts -out_file $reports/cts_tree.txt
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
@@ -150,5 +163,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold
 write_worst_paths $reports/cts_worst_paths.txt
 report_scenes cts
 report_design_area
+
+apply_clock_rules $bottom_routing_layer-$top_routing_layer {}
 
 save_stage cts

@@ -18,6 +18,7 @@ report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {sl
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/final_hold_paths.txt
 write_worst_paths $reports/final_worst_paths.txt
 report_clock_skew -digits 1
+report_clock_tree final
 report_bank_clocks final {func_fast func_slow}
 report_scenes final
 report_design_area

@@ -14,7 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the reserved m6 bands are routing blockages of the floorplan, so the router leaves them free.
 # Clock nets above the leaves stay on m4 and up.
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer 0.25
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+source $flow/clock_routing.tcl
+route_clock_first $bottom_routing_layer-$top_routing_layer {}
 
 # a route that ends with overflow stops the flow, with the congestion map in the reports
 set congestion $reports/groute_congestion.rpt

@@ -10,7 +10,9 @@ read_modes
 define_scenes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
+source $flow/clock_routing.tcl
+route_clock_first $bottom_routing_layer-$top_routing_layer {}
 
 # detailed routing on the guides of the global route, below the top of the partition's layers
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_routing_layer \
@@ -39,5 +41,6 @@ report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {sl
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold_paths.txt
 write_worst_paths $reports/route_worst_paths.txt
 report_clock_skew -digits 1
+report_clock_tree route
 report_scenes route
 report_design_area

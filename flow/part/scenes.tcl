@@ -69,3 +69,32 @@ proc write_worst_paths {file} {
   }
   close $table
 }
+
+# latency and spread of the register clock pins at each corner, midway between early and late, with the
+# banks, the clock gates and the port registers that are clocked ahead on purpose left out
+proc report_clock_tree {stage} {
+  set block [ord::get_db_block]
+  foreach scene {func_slow func_fast} {
+    set times {}
+    set ahead {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {[get_property $pin lib_pin_name] ne "CLK" || [regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+      if {[regexp {^clkbuf_port_} [get_full_name [get_nets -of_objects $pin]]]} {
+        lappend ahead [expr {($early + $late) / 2.0}]
+      } else {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock tree: %s %s %d registers, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $stage $scene [llength $times] [lindex $times 0] [lindex $times end] $mean \
+      [expr {[lindex $times end] - [lindex $times 0]}]]
+    if {[llength $ahead]} {
+      puts [format "clock tree: %s %s %d port registers ahead, %.1f to %.1f ps before the mean" $stage $scene \
+        [llength $ahead] [expr {$mean - [tcl::mathfunc::max {*}$ahead]}] [expr {$mean - [tcl::mathfunc::min {*}$ahead]}]]
+    }
+  }
+}
