@@ -82,11 +82,11 @@ $(TARGETS_FAULTS)/faults.txt: $(TARGETS_FAULTS)/tsb_part.def $(TARGETS_FAULTS)/t
 	done
 	{ grep -E '^(pin_edge|macros|layers|m6_bands) +FAIL ' $(@D)/part_floorplan.log; \
 	  grep -E '^(slvt|utilization|routed_layers|m6_reserved) +FAIL ' $(@D)/part_layout.log; \
-	  grep -E '^(slvt|part_places|part_mirror|part_pins|channels|spill_banks|top_pins|signal_layers|power_layers) +FAIL ' \
+	  grep -E '^(slvt|part_places|part_mirror|part_pins|channels|spill_banks|top_pins|signal_layers|power_layers|clock_channel) +FAIL ' \
 	    $(@D)/top_layout.log; \
 	  grep -E '^(slvt_block|ir_part|ir_top|ir_sum|ir_layout) +FAIL ' $(@D)/block.log; \
 	  grep -h -E '^ir_part +FAIL ' $(@D)/ir_part_no_vss.log $(@D)/ir_part_not_run.log; } > $@ || true
 	cat $@
-	test $$(wc -l < $@) -eq 24 || { echo "targets-test: $$(wc -l < $@) of 24 checks failed on their planted faults"; exit 1; }
+	test $$(wc -l < $@) -eq 25 || { echo "targets-test: $$(wc -l < $@) of 25 checks failed on their planted faults"; exit 1; }
 targets-test: $(TARGETS_FAULTS)/faults.txt
-	@echo "targets-test: all 24 checks failed on their planted faults"
+	@echo "targets-test: all 25 checks failed on their planted faults"

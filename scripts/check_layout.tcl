@@ -449,6 +449,97 @@ if {$level eq "tsb_part"} {
   judge power_layers [expr {![llength $upper] && [lsearch -exact $carried 0] < 0}] \
     [format "M8 holds %d VDD and %d VSS shapes, M9 %d and %d; %d other nets above M7%s" {*}$carried [llength $upper] \
       [expr {[llength $upper] ? ": [join [lrange $upper 0 4] {, }]" : ""}]]
+
+  # Clock wires stay in the central channel, whose partition pins face it. Over a partition they may run
+  # only where the top owns the tracks: on M7, or on M6 clear of the partition's M6 obstructions (the
+  # bands). Wire in the plain channels is counted, not refused.
+  set obstructions {}
+  foreach name {u_part0 u_part1 u_part2 u_part3} {
+    if {![info exists box($name)]} continue
+    set inst [$block findInst $name]
+    set origin_x [$box($name) xMin]
+    set origin_y [$box($name) yMin]
+    set height [[$inst getMaster] getHeight]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
+      if {[$inst getOrient] eq "MX"} {
+        lappend obstructions [list [expr {$origin_x + [$obstruction xMin]}] [expr {$origin_y + $height - [$obstruction yMax]}] \
+          [expr {$origin_x + [$obstruction xMax]}] [expr {$origin_y + $height - [$obstruction yMin]}]]
+      } else {
+        lappend obstructions [list [expr {$origin_x + [$obstruction xMin]}] [expr {$origin_y + [$obstruction yMin]}] \
+          [expr {$origin_x + [$obstruction xMax]}] [expr {$origin_y + [$obstruction yMax]}]]
+      }
+    }
+  }
+  if {![info exists channel_low]} {
+    set channel_low [$die yMax]
+    set channel_high [$die yMin]
+  }
+  set pin_boxes {}
+  foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set iterm [[$block findInst $name] findITerm clk]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set pin [$iterm getBBox]
+      lappend pin_boxes [$iterm getNet] [list [expr {[$pin xMin] - 200}] [expr {[$pin yMin] - 200}] \
+        [expr {[$pin xMax] + 200}] [expr {[$pin yMax] + 200}]]
+    }
+  }
+  set clock_nets 0
+  set outside 0.0
+  set plain 0.0
+  set by_net {}
+  set intruders {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+  }
+  foreach shape $shapes {
+    lassign $shape net layer rect
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign $rect x0 y0 x1 y1
+    if {$y0 >= $channel_low && $y1 <= $channel_high} continue
+    set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
+    set over {}
+    foreach name {u_part0 u_part1 u_part2 u_part3} {
+      if {[info exists box($name)] && [overlaps $rect [list [$box($name) xMin] [$box($name) yMin] [$box($name) xMax] [$box($name) yMax]]]} {
+        set over $name
+      }
+    }
+    if {$over eq ""} {
+      set plain [expr {$plain + $length}]
+      continue
+    }
+    set access 0
+    foreach {pin_net pin_box} $pin_boxes {
+      if {$pin_net eq $net && [overlaps $rect $pin_box]} {
+        set access 1
+      }
+    }
+    if {$access} continue
+    set outside [expr {$outside + $length}]
+    dict set by_net [$net getName] [expr {[dict exists $by_net [$net getName]] ? [dict get $by_net [$net getName]] + $length : $length}]
+    set owned [expr {[$layer getName] eq "M7"}]
+    if {[$layer getName] eq "M6"} {
+      set owned 1
+      foreach obstruction $obstructions {
+        if {[overlaps $rect $obstruction]} {
+          set owned 0
+          break
+        }
+      }
+    }
+    if {!$owned} {
+      lappend intruders "[$net getName] on [$layer getName] over $over"
+    }
+  }
+  set intruders [lsort -unique $intruders]
+  set longest [lrange [lsort -stride 2 -index 1 -real -decreasing $by_net] 0 5]
+  judge clock_channel [expr {$clock_nets > 0 && ![llength $intruders]}] \
+    [format "%d clock nets; %.1f um of clock wire on %d nets over the partitions, all on M7 or in the M6 bands%s; %.1f um in the plain channels; longest %s" \
+      $clock_nets $outside [dict size $by_net] [expr {[llength $intruders] ? ", except [llength $intruders]: [join [lrange $intruders 0 4] {, }]" : ""}] $plain \
+      [join [lmap {name length} $longest { format "%s %.1f" $name $length }] {, }]]
 } else {
   judge design 0 "$level is neither tsb_part nor tsb_top"
 }

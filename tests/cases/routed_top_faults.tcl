@@ -53,6 +53,19 @@ $encoder addPoint 100000 $y
 $encoder addPoint 120000 $y
 $encoder end
 
+# a clock wire on M5 across the middle of u_part0, which the partition owns
+set clock [odb::dbNet_create $block fault_clock]
+$clock setSigType CLOCK
+set wire [odb::dbWire_create $clock]
+set encoder [odb::new_dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [$tech findLayer M5] ROUTED
+set part [[$block findInst u_part0] getBBox]
+set x [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridX] 1000]
+$encoder addPoint $x [expr {[$part yMin] + 20000}]
+$encoder addPoint $x [expr {[$part yMin] + 40000}]
+$encoder end
+
 # a vrf_ pin on the east edge
 set channel_middle [expr {([[[$block findInst u_part0] getBBox] yMin] + [[[$block findInst u_part2] getBBox] yMax]) / 2000.0}]
 place_pin -pin_name vrf_opr_req_valid -layer M4 -location [list [ord::dbu_to_microns [$die xMax]] $channel_middle] -force_to_die_boundary
