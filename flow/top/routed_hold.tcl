@@ -3,12 +3,21 @@ source $flow/common.tcl
 source $flow/top/scenes.tcl
 source $flow/bank_clocks.tcl
 
-# hold on the routed and balanced top at one corner, in a session with the partition's view of that corner
+# Hold on the routed and balanced top at one corner. The fast corner's session also holds the slow one,
+# each scene with its own partition view, so that its hold buffers keep clear of the setup paths at SS.
 set corner $::env(HOLD_CORNER)
-read_corner_libraries $corner
+if {$corner eq "fast"} {
+  read_both_corners
+} else {
+  read_corner_libraries $corner
+}
 read_db $::env(ROUTED_DB)
 read_modes_propagated
-define_corner_scenes $corner
+if {$corner eq "fast"} {
+  define_both_corners
+} else {
+  define_corner_scenes $corner
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -20,7 +29,8 @@ report_scenes routed $corner
 
 source $flow/clock_routing.tcl
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+# up to 9 ps of hold where 25 ps of setup remain at SS
+repair_timing -hold -hold_margin [expr {$corner eq "fast" ? 9 : 5}] -setup_margin 25
 detailed_placement
 check_placement
 global_route -end_incremental

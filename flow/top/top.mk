@@ -132,7 +132,7 @@ $(TOP)/hold_slow.odb: $(TOP)/keys/hold_slow.key
 	  || { tail -20 $(@D)/logs/hold_slow.log; exit 1; }
 	grep -E '^(timing|hold|balance|bank clocks):' $(@D)/logs/hold_slow.log
 $(TOP)/hold_slow.def $(TOP)/hold_slow.v: $(TOP)/hold_slow.odb
-$(TOP)/keys/hold_fast.key: $(TOP)/hold_slow.odb $(TOP)/hold_slow.spef $(TOP_MODES) $(PART_LIB_FAST) \
+$(TOP)/keys/hold_fast.key: $(TOP)/hold_slow.odb $(TOP)/hold_slow.spef $(TOP_MODES) $(PART_LIB_SLOW) $(PART_LIB_FAST) \
   $(TOP_FLOW) flow/top/routed_hold.tcl flow/bank_clocks.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/hold_fast.odb: $(TOP)/keys/hold_fast.key
