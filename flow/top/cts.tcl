@@ -43,8 +43,11 @@ set clock_skew 15
 # sign-off holds clock pins to 60 ps at the typical corner, and routed wires added up to 2 ps there over a
 # tree built to that figure on estimated wires
 set clock_slew 50
+# Leaf nets run on M2 and M3 at about 60 ohm a micron with their vias, near three times the estimate of
+# the upper nets, so each leaf's registers are kept within 25 um.
+set leaf_span 25
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
-  -max_skew $clock_skew -max_slew $clock_slew
+  -max_skew $clock_skew -max_slew $clock_slew -sink_clustering_max_diameter $leaf_span
 set port_net [[$block findBTerm clk] getNet]
 
 # nets of the tree reached from the clock port through buffers alone that drive registers
