@@ -100,7 +100,9 @@ stage (``flow/top/cts.tcl``):
 * A trunk runs along the middle of the channel. A BUFx16f beside the port drives a wire east to a second
   BUFx16f halfway between the columns, which drives a BUFx16f tap in each column, halfway between the
   clock pins of the column's two partitions. Each tap drives a BUFx12f beside each of its two pins. Both
-  taps lie the same distance from the middle, and each pin sees a short wire and a sharp edge.
+  taps lie the same distance from the middle, and each pin sees a short wire and a sharp edge. These
+  cells take the nearest free site to their planned place and are held there, so that the logic of the
+  crowded east half makes way for them.
 * The register tree takes its clock from the trunk's middle buffer, through a chain of delay cells beside
   it and a wire back west to the tree's root at the port.
 
@@ -118,7 +120,37 @@ arcs would count the banks, which are clocked ahead. Delay cells go in front of 
 the partitions are late, or in front of both taps while they are early, as long as one more is expected
 to lower the worst offset of any partition's registers from the top's mean at SS or FF. A small cell at
 the chain or at an early partition's pin goes in last where it helps. After detailed routing the balance
-is measured again on the extracted wires and mended once (``flow/top/balance.tcl``).
+is measured again on the extracted wires and mended once (``flow/top/balance.tcl``). The taps, the pin
+drivers and the delay cells then take the size among BUFx2 to BUFx24 that lowers the worst offset over
+both corners. A size step moves a partition by 2 to 8 ps, finer than a delay cell, and it evens out the
+columns, whose wires differ because the middle buffer's west branch also carries the register tree's feed.
+After routing the same sizing runs again on the extracted wires wherever a partition misses 10 ps at
+either corner, since the partitions moved against the top's registers by -7 to +14 ps from the tree stage
+to routing in the runs of release 1.2.
+
+Clock routing
+~~~~~~~~~~~~~
+
+The tree is built on the wires that the router gives it. Its nets above the leaves stay on M4 to M7 at
+the top, and the tree stage estimates them with 22 ohm and 0.15 fF per micron, the figures that the
+extraction gave for those nets, vias included, on the routed top. Leaf nets run on M2 and M3 at about
+60 ohm per micron, which one estimate cannot hold as well, so each leaf's registers are kept within
+25 um, where a leaf wire adds a few ps at most. Every clock net of both levels keeps
+double spacing (the rule ``clock_spacing``), since the router tapered a rule of double width back to one
+track on M4 to M7. Every clock net also gets a length bound from the half perimeter of its pins (1.15
+times it for three pins or fewer, up to twice it for many) and is routed ahead of the signals, so that
+a crowded channel detours signals rather than clocks (``flow/clock_routing.tcl``). The partition keeps its
+tree and route on its own layers, M2 to M6.
+
+The rule's cost in the channel is small. The routed clock nets cross a cut of the channel 2 to 22 times
+on M4 and M6, and double spacing takes two more tracks for each, against 3,412 to 8,993 free tracks at a
+cut.
+
+Top clock wire stays in the central channel, which the partitions' clock pins face. Over a partition it
+may run only where the top owns the tracks, on M7 or in the M6 bands, which the layout targets check on
+the routed top (``clock_channel``). The clock gates stay where placement puts them, next to the enables'
+logic. Moved to the middle of their registers, they cost 15 ps of setup on the enable paths of the spill
+slice and raised the skew (``runs/clock_network_1_2.rst``).
 
 Skew
 ~~~~
