@@ -374,7 +374,8 @@ include flow/clocks.mk
 include flow/handoff.mk
 
 # every level to GDS, the whole sign-off run of each level, then the project's own checks. A release run
-# passes SIGNOFF_FLAGS="--release --record".
+# passes SIGNOFF_FLAGS=--record, and the release bars (signoff run --release) follow in runs of their own,
+# since the command takes --record and --release only apart.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # The top is laid out in a second make, which finds the partition's views that the first one wrote.

@@ -165,12 +165,12 @@ flip-flops spread by 31.1 ps, the clock sink report gave 43.8 ps because it coun
 latches as well, and sign-off read 49.2 ps.
 
 The builder's own target of 15 ps holds within each of its trees, but the gated branches and their routes
-add to it. On top run 9, and on top run 10 of release 1.1, the flip-flops spread by 115.5 ps at SS. The step merge slots of partition 3
-behind their gate arrive 54.4 ps after the gate's neighbours, most of it on two nets of the gate's tree
-that the router takes around the crowded south-east of the channel, over the partition (67.4 ps of wire
-into the tree's second level over 49.2 um). With that branch moved to the mean 34.8 ps would be left,
-most of it in the other branch of the same gate (33.9 ps early). These branches also set the hold buffers
-on the paths out of the partitions (Hold buffers by endpoint).
+add to it. On top run 10 of release 1.1 the flip-flops spread by 115.5 ps at SS, most of it behind the
+step merge gate of partition 3, whose tree nets the router took around the crowded south-east of the
+channel. With the clock routed first under its length bounds and each leaf kept within 25 um, top run 21
+of release 1.2 spreads by 27.9 ps. No branch stands out there: every leaf driver's registers lie within
+8.9 ps of each other, and the rest lies between leaves, up to 23.1 ps within one unit (the west return
+column) and 22.3 ps within the step merge (``make top-clock-sinks``).
 
 SRAM banks
 ~~~~~~~~~~

@@ -7,9 +7,11 @@ with its west edge toward the vector register file (VRF) and its east edge towar
 top ``tsb_top`` holds four placed copies of the partition ``tsb_part`` and two spill banks, none of which
 the chip sees. The behaviour at the ports is specified in Interface.
 
-The figures below come from the layouts of release 1.1, partition run 21 and top run 10 on commit
-97189db, from the sign-off runs of those layouts (Release 1.1 run), and from the flat timing of both layouts
-together (Flat timing of the release layouts), which is called the flat run here. Figures that rest on
+The power, IR and clock figures below come from the layouts of release 1.2, partition run 28 and top run
+21 on commit 29d8c90, from the sign-off runs of those layouts (Release 1.2 run) and from the flat timing of
+both layouts together, which is called the flat run here. The pins, straps, chains, port delays and
+corner figures that name partition run 21 and top run 10 come from release 1.1 on commit 97189db, whose
+floorplan, pins and grid release 1.2 keeps. Figures that rest on
 the SRAMs' abstract models are marked as estimates.
 
 Outline and pins
@@ -139,22 +141,22 @@ partitions grows with the current of each feed. The analysis holds the feed poin
      - run
    * - partition
      - 1%
-     - 0.43%
+     - 0.44%
      - 0.31%
-     - sign-off of partition run 21
+     - sign-off of partition run 28
    * - top, with each partition at its full power
      - 2%
-     - 1.02%
-     - 1.78%
-     - sign-off of top run 10
+     - 1.08%
+     - 1.27%
+     - sign-off of top run 21
    * - both levels
      - 3%
-     - 1.45%
-     - 2.09%
-     - ``make targets`` on partition run 21 and top run 10
+     - 1.52%
+     - 1.58%
+     - sum of the two sign-off figures
 
-Sign-off of top run 10 reads 294.5 mW for the block at the typical corner on the workload run, with each
-partition counted at the 64.0 mW of partition run 21, of which 52.2 mW are its SRAMs. These are estimates.
+Sign-off of top run 21 reads 294.6 mW for the block at the typical corner on the workload run, with each
+partition counted at the 64.0 mW of partition run 28, of which 52.2 mW are its SRAMs. These are estimates.
 
 Clock
 -----
@@ -168,11 +170,13 @@ from the sign-off runs, which time the partitions at the top through their views
 
 The top's tree is a register tree for the channel and a trunk along the middle of the channel to the four
 partition clock pins. The register tree takes its clock from the trunk's middle, and the trunk is balanced
-at SS and FF against the mean insertion delay of the partition's registers (Floorplan, Clock tree).
+at SS and FF against the mean insertion delay of the partition's registers, at the tree stage and again on
+the routed wires (Floorplan, Clock tree). Every clock net of both levels is routed ahead of the signals
+with double spacing. The partition clocks its tightest port registers 8 to 30 ps ahead of its mean.
 
 Each SRAM bank is clocked ahead of the registers that drive it (Floorplan, Clock tree, SRAM banks). In
-partition run 21 the leads are 31.5 to 45.4 ps at FF and 53.9 to 73.9 ps at SS, and in top run 10 the two
-spill banks lead by 56.1 and 57.0 ps at SS. A timing view's clock tree paths run to every clock pin inside
+partition run 28 the leads are 31.4 to 44.6 ps at FF and 53.0 to 71.5 ps at SS, and in top run 21 the two
+spill banks lead by 46.9 and 58.1 ps at SS. A timing view's clock tree paths run to every clock pin inside
 the partition, so its shortest path is a bank's, and at the sharpest slew the midpoint of its shortest and
 longest paths lies 30.2 ps below the registers' mean insertion delay at SS and 17.4 ps below it at FF.
 Anyone who balances a clock against the partition, or times the views, should take the registers' mean
@@ -188,40 +192,40 @@ insertion delay, which the partition flow writes beside the views of each corner
      - FF
      - run
    * - the top's registers, mean
-     - 491.2
-     - 369.5
-     - 300.6
-     - sign-off of top run 10
+     - 490.4
+     - 365.7
+     - 296.1
+     - sign-off of top run 21
    * - the partitions' clock pins
-     - 205.8 to 241.1
+     - 209.7 to 212.7
      - not run
-     - 129.5 to 160.4
+     - 129.7 to 132.3
      - flat run
    * - each partition's registers, mean
-     - 484.7 to 522.0
+     - 488.5 to 492.5
      - not run
-     - 301.7 to 333.7
+     - 302.5 to 305.0
      - flat run
    * - all 67,060 flip-flops, earliest to latest
-     - 477.0 to 594.5
+     - 459.9 to 507.9
      - not run
-     - 293.9 to 387.9
+     - 289.1 to 312.3
      - flat run
    * - the partition's registers from its own clock pin, mean, written beside the views
-     - 276.29
-     - 209.11
-     - 171.35
-     - partition run 21
+     - 276.15
+     - 209.44
+     - 171.93
+     - partition run 28
    * - each partition's registers from its clock pin, mean
-     - 278.8 to 280.9
+     - 278.6 to 280.0
      - not run
-     - 172.0 to 173.3
+     - 172.7 to 173.5
      - flat run
    * - the partition's registers from its own clock pin, mean, as sign-off gives it
-     - 296.6
-     - 222.1
-     - 180.1
-     - sign-off of partition run 21
+     - 295.9
+     - 222.2
+     - 180.6
+     - sign-off of partition run 28
 
 The figures written beside the views come from the session of each corner's shift view, on the
 partition's final extraction and without the constraints' driving cell, as the views themselves. In the
@@ -237,23 +241,21 @@ driving cell on ``clk``, and by the command's own definition, so it is not the o
      - FF
      - run
    * - the top's
-     - 115.5
-     - 93.9
+     - 27.9
+     - 22.3
      - flat run
    * - each partition's
-     - 17.1
-     - 14.7
+     - 37.8
+     - 20.6
      - flat run
    * - all, across the levels
-     - 117.5
-     - 94.0
+     - 48.0
+     - 23.2
      - flat run
 
-The top's skew is set by the gated clock branch of the step merge slots of partition 3, whose registers
-arrive up to 594.5 ps at SS against the top's mean of 491.2 ps (Floorplan, Clock tree, Skew). Against that
-mean the partitions' registers arrive -6.5 to +30.8 ps at SS and +1.1 to +33.1 ps at FF. ``u_part0``,
-``u_part2`` and ``u_part3`` lie within 9.0 ps of it at SS and 14.8 ps at FF, and ``u_part1`` is 30.8 ps
-late at SS and 33.1 ps at FF, because its clock pin arrives 19.7 to 35.3 ps after the other three. The
+The partition's skew holds its port registers that are clocked ahead on purpose. Against the top's mean the
+partitions' registers arrive -1.9 to +2.1 ps at SS and +6.4 to +8.9 ps at FF in the flat run of the release
+1.2 layouts (top run 21), and their clock pins lie within 3.0 ps of each other. The
 flat run reads every partition copy with the partition's final extraction, which carries the via
 resistance with the cut resistances that sign-off sets (``flow/spef.tcl``).
 

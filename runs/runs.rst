@@ -422,7 +422,106 @@ fillers. The figures rest on the abstract SRAM models and are estimates.
      - 0
      - 12,309
      - 55.1%
-
+   * - 22
+     - 43,252
+     - final (flow)
+     - +29.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 22
+     - 43,252
+     - sign-off, slack and electrical only
+     - +41.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 23
+     - not read
+     - final (flow)
+     - +23.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 12,328
+     - 55%
+   * - 24
+     - not read
+     - final (flow)
+     - +29.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,308
+     - 55%
+   * - 25
+     - not read
+     - final (flow)
+     - +13.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 12,342
+     - 55%
+   * - 26
+     - 43,696
+     - final (flow)
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,342
+     - 55%
+   * - 26
+     - 43,696
+     - sign-off, slack and electrical only
+     - +34.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 12,342
+     - 55%
+   * - 27
+     - 43,696
+     - final (flow)
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,342
+     - 55%
+   * - 28
+     - 43,696
+     - final (flow)
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,342
+     - 55%
+   * - 28
+     - 43,696
+     - sign-off (SIGNOFF PASS)
+     - +34.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 12,342
+     - 55.3%
 
 Run 1 set the outline and the first placement, with port delays of a first guess. Run 2 took the
 first budget set of ``doc/budgets.rst`` on the same RTL. Runs 3 and 4 followed changes of the RTL, and
@@ -454,6 +553,13 @@ over the mean launching register, and its stage figures were not kept. Run 20 ha
 the lead over the earliest launching register and the final extraction with cut resistance, and run 21 is
 run 20's flow again in the release 1.1 run from an empty folder, on commit 97189db, with the same figures
 at every stage (``runs/release_1_1.rst``). Its final row comes from the flow's timing on that extraction.
+
+Runs 22 to 28 are those of release 1.2 (``runs/clock_network_1_2.rst``). Run 22 clocks the tightest port
+registers ahead, runs 23 and 24 route the clock first under its own rule, with the tree and its upper nets
+on M4 and M5 (23) or on the partition's layers (24), and runs 25 and 26 pad hold in the ECO up to 9 ps,
+without and with a guard on setup. Run 27 is run 26's flow at eight threads from the floorplan, and run 28
+is run 27's flow again in the release 1.2 run from an empty folder, on commit 29d8c90, with the same final
+layout (``runs/release_1_2.rst``). Runs 23 to 25 kept no cell count, and run 22 no area.
 
 Top runs
 --------
@@ -708,6 +814,123 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 105,411
+   * - 11
+     - not read
+     - final (flow)
+     - +9.0
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 12
+     - not read
+     - final (flow)
+     - +13.0
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 13
+     - not read
+     - final (flow)
+     - +19.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 105,359
+   * - 14
+     - not read
+     - final (flow)
+     - +35.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 105,412
+   * - 15
+     - not read
+     - final (flow)
+     - +32.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 105,352
+   * - 16
+     - 38,985
+     - final (flow)
+     - +33.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - not read
+   * - 17
+     - 37,430
+     - final (flow)
+     - +30.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - not read
+   * - 18
+     - not read
+     - final (flow)
+     - +31.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 105,232
+   * - 18
+     - not read
+     - sign-off, slack, electrical and clocks only (failed: clock slew at TT)
+     - +32.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 105,232
+   * - 19
+     - not read
+     - final (flow)
+     - +53.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - not read
+   * - 20
+     - 39,116
+     - final (flow)
+     - +44.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 105,292
+   * - 21
+     - 39,116
+     - final (flow)
+     - +44.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 105,292
+   * - 21
+     - 39,116
+     - sign-off (SIGNOFF PASS)
+     - +46.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 105,292
 
 Run 5 is the top flow on the partition of run 16, with the second budget set, the view that conditions the
 scan checks on ``scan_en`` and the budget view at the slow corner, whose flow figures are against the
@@ -723,3 +946,11 @@ balances the trunk at SS and FF, feeds the register tree from the trunk's middle
 latency files (``runs/clock_schedule.rst``). Run 10 is run 9's flow in the release 1.1 run from an empty
 folder on commit 97189db, with the same figures at every stage, and it passed sign-off
 (``runs/release_1_1.rst``).
+
+Runs 11 to 21 are those of release 1.2 (``runs/clock_network_1_2.rst``). Runs 11 to 15 build the clock
+network on the views of partition run 21 and runs 16 and 17 the repair settings on the clock flow of 1.1,
+all at four threads from placement or the clock tree. Run 18 takes them together on the views of
+partition run 27, run 19 repairs FF hold with SS in view, and run 20 keeps each leaf within 25 um. Run 21
+is run 20's flow again in the release 1.2 run from an empty folder, on commit 29d8c90, with the same final
+layout (``runs/release_1_2.rst``). The cells of runs 16, 17, 20 and 21 are standard cells less taps, and
+runs 11, 12, 15, 18 and 19 kept no cell count.
