@@ -153,7 +153,7 @@ partitions grows with the current of each feed. The analysis holds the feed poin
      - 3%
      - 1.52%
      - 1.58%
-     - sum of the two sign-off figures
+     - ``make targets`` on partition run 28 and top run 21
 
 Sign-off of top run 21 reads 294.6 mW for the block at the typical corner on the workload run, with each
 partition counted at the 64.0 mW of partition run 28, of which 52.2 mW are its SRAMs. These are estimates.

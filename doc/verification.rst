@@ -133,7 +133,7 @@ The bench cannot see the partition channels, so their credits, the marker acknow
 Results
 -------
 
-Measured on the RTL in Verilator, seed 1 unless stated. All twelve runs pass, and each of the nine tests also passed with seeds 2 to 9. The twelve runs took 8.3 seconds of simulation together in the sign-off bench check, on a machine shared with other jobs. Sign-off also runs the bench on the synthesized and the routed netlist of each level: all twelve runs, each from four start states (all ones and three random seeds). In the release 1.0 sign-off (partition run 18, top run 7) and again in the release 1.1 sign-off (partition run 21, top run 10) all 24 items of each level passed, 96 bench runs a level, each ending in ``BENCH PASS``.
+Measured on the RTL in Verilator, seed 1 unless stated. All twelve runs pass, and each of the nine tests also passed with seeds 2 to 9. The twelve runs took 8.3 seconds of simulation together in the sign-off bench check, on a machine shared with other jobs. Sign-off also runs the bench on the synthesized and the routed netlist of each level: all twelve runs, each from four start states (all ones and three random seeds). In the release 1.0 sign-off (partition run 18, top run 7), again in the release 1.1 sign-off (partition run 21, top run 10) and in the release 1.2 sign-off (partition run 28, top run 21) all 24 items of each level passed, 96 bench runs a level, each ending in ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
