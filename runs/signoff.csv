@@ -11,18 +11,18 @@ tsb_part,bench_single_owner_step_in_per_kcycle,385
 tsb_part,bench_single_owner_step_out_per_kcycle,383
 tsb_part,bench_step_in_per_kcycle,932.8
 tsb_part,bench_step_out_per_kcycle,927.5
-tsb_part,cell_area_um2,7982.75
+tsb_part,cell_area_um2,8016.17
 tsb_part,core_area_um2,22337.1
 tsb_part,die_area_um2,23004.5
 tsb_part,excepted_endpoints,0
 tsb_part,exceptions,1
-tsb_part,hold_slack_ns,0.00842
+tsb_part,hold_slack_ns,0.010794
 tsb_part,period_ns,0.937
-tsb_part,power_mw,63.9701
-tsb_part,setup_slack_ns,0.020911
+tsb_part,power_mw,64.0114
+tsb_part,setup_slack_ns,0.034259
 tsb_part,synth_cells,36730
 tsb_part,timed_endpoints,69654
-tsb_part,wire_length_um,420617
+tsb_part,wire_length_um,423636
 tsb_top,bench_cycles,9105
 tsb_top,bench_measure_end_ns,8007.1
 tsb_top,bench_measure_start_ns,511.1
@@ -35,15 +35,15 @@ tsb_top,bench_single_owner_step_in_per_kcycle,385
 tsb_top,bench_single_owner_step_out_per_kcycle,383
 tsb_top,bench_step_in_per_kcycle,932.8
 tsb_top,bench_step_out_per_kcycle,927.5
-tsb_top,cell_area_um2,7723.64
+tsb_top,cell_area_um2,7605.1
 tsb_top,core_area_um2,24298.4
 tsb_top,die_area_um2,126554
 tsb_top,excepted_endpoints,4
 tsb_top,exceptions,2
-tsb_top,hold_slack_ns,0.008995
+tsb_top,hold_slack_ns,0.009096
 tsb_top,period_ns,0.937
-tsb_top,power_mw,294.511
-tsb_top,setup_slack_ns,0.037176
+tsb_top,power_mw,294.571
+tsb_top,setup_slack_ns,0.046704
 tsb_top,synth_cells,27931
 tsb_top,timed_endpoints,77450
-tsb_top,wire_length_um,776323
+tsb_top,wire_length_um,781557
