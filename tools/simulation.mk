@@ -8,9 +8,11 @@ SCAN_SIMULATION = $(SIMULATION) --top scan_flush_tb
 RESET_XCHECK := $(BUILD)/reset_xcheck
 RESET_FAULT_RTL := $(RESET_XCHECK)/fault_rtl
 SIMULATION_MODELS := $(wildcard models/*.v)
-reset_rtl = $(if $(filter top,$(1)),$(TOP_RTL),$(PART_RTL))
+# a copy of the RTL, such as one with a change applied, is checked by naming its folder
+RESET_RTL_DIR ?=
+reset_rtl = $(addprefix $(RESET_RTL_DIR),$(if $(filter top,$(1)),$(TOP_RTL),$(PART_RTL)))
 
-$(RESET_XCHECK)/%.txt: tests/cases/reset_xcheck_%.sv $(TOP_RTL) $(SIMULATION_MODELS) tools/simulation.mk
+$(RESET_XCHECK)/%.txt: tests/cases/reset_xcheck_%.sv $(addprefix $(RESET_RTL_DIR),$(TOP_RTL)) $(SIMULATION_MODELS) tools/simulation.mk
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIMULATION_MODELS) $(call reset_rtl,$*) $< > $(@D)/$*.f
 	$(SIMULATION) -f $(@D)/$*.f --top reset_xcheck_$* > $@.log 2>&1 || { tail -40 $@.log; exit 1; }
