@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the top's power feed points into signoff/tsb_top.toml.
+"""Writes the top's power feed points into signoff/tsb_top_common.toml.
 
 usage: tsb_top_sources.py SOURCES [CONFIG]
 
@@ -42,7 +42,7 @@ def block(points):
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
-    config = sys.argv[2] if len(sys.argv) == 3 else "signoff/tsb_top.toml"
+    config = sys.argv[2] if len(sys.argv) == 3 else "signoff/tsb_top_common.toml"
     points = read_points(sys.argv[1])
     with open(config) as stream:
         text = stream.read()
