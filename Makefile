@@ -129,11 +129,11 @@ $(PART)/place.png: $(PART)/keys/image.key
 	convert $(PART)/place_full.png -colors 16 $@
 
 # constraints and taps before routing, in every mode and corner
-$(PART)/keys/early.key: $(PART)/place.def signoff/tsb_part.toml constraints/tsb_part.sdc constraints/tsb_part_shift.sdc FORCE
+$(PART)/keys/early.key: $(PART)/place.def signoff/tsb_part.toml signoff/tsb_part_common.toml constraints/tsb_part.sdc constraints/tsb_part_shift.sdc FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(shell signoff --version 2>/dev/null)
 $(PART)/early.txt: $(PART)/keys/early.key
 	signoff run signoff/tsb_part.toml -j $(NUM_CORES) --early $(PART)/place.def --out $(PART)/early | tee $@
-$(TOP)/keys/early.key: $(TOP)/synth.v signoff/tsb_top.toml constraints/tsb_top.sdc constraints/tsb_top_shift.sdc FORCE
+$(TOP)/keys/early.key: $(TOP)/synth.v signoff/tsb_top.toml signoff/tsb_top_common.toml constraints/tsb_top.sdc constraints/tsb_top_shift.sdc FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(shell signoff --version 2>/dev/null)
 $(TOP)/early.txt: $(TOP)/keys/early.key
 	signoff run signoff/tsb_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(TOP)/early | tee $@
@@ -372,6 +372,7 @@ include flow/cells.mk
 include flow/repairs.mk
 include flow/clocks.mk
 include flow/handoff.mk
+include flow/eco1/eco1.mk
 
 # every level to GDS, the whole sign-off run of each level, then the project's own checks. A release run
 # passes SIGNOFF_FLAGS=--record, and the release bars (signoff run --release) follow in runs of their own,

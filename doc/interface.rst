@@ -179,9 +179,11 @@ The truncated mark stays until the thread's next init beat. It is reported in st
 Hit
 ~~~
 
-A hit group is four consecutive beats for one lane group, fields 0 to 3 in order (t, primitive index, instance index, barycentrics), with the same push mask. The barycentrics word holds u in bits 15 to 0 and v in bits 31 to 16, both FP16, and is stored as given. The lanes with their bit set in the push mask carry a candidate hit. At the field-0 beat, each such lane's new t is compared with its committed t. The new t wins if it is less than the committed t by IEEE 754 ordering: a tie keeps the committed record, -0 equals +0, and a NaN on either side never wins. The winning lanes then take all four fields of the group. Groups are committed in the order in which the partition receives them, so the outcome of equal t values is the same on every run.
+A hit group is four consecutive beats for one lane group, fields 0 to 3 in order (t, primitive index, instance index, barycentrics), with the same push mask. The barycentrics word holds u in bits 15 to 0 and v in bits 31 to 16, both FP16, and is stored as given. The lanes with their bit set in the push mask carry a candidate hit. At the field-0 beat, each such lane's new t is compared with its committed t. The new t wins if it is less than the committed t by IEEE 754 ordering and is not below zero: a tie keeps the committed record, -0 equals +0, and a NaN on either side never wins. A new t below zero (sign bit set and not a zero, that is a negative normal, a negative denormal or minus infinity) never wins, whatever the committed t, because such a hit lies behind the ray's origin. A new -0 is not below zero, so it still wins against a positive committed t. The winning lanes then take all four fields of the group, and status A of the response shows them. Groups are committed in the order in which the partition receives them, so the outcome of equal t values is the same on every run.
 
 The four beats of a group must follow one another on ``rt_step_in``. A configuration beat must not split a group.
+
+The rule for a new t below zero is made in release 1.3, as a change to the routed partition of release 1.2. Release 1.2 orders a new t below zero like any other number, so that it wins against any larger committed t.
 
 Init
 ~~~~

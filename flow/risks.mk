@@ -9,6 +9,8 @@ RISK_BENCH ?= tb/tsb_tb.sv
 RISK_FIGURES ?= runs/signoff.csv
 RISK_LIMITS ?= signoff/tsb_top.limits.toml
 RISK_RUN ?=
+# the sign-off configuration whose recorded latency the table quotes
+RISK_CONFIG ?= tsb_top
 
 # a flat session takes about 5 GB on one thread; the three sessions can run two at a time (make -j2)
 RISK_TIMER = sta -no_splash -threads 1 -exit
@@ -36,7 +38,7 @@ $(RISKS)/flat_%/paths.tsv: $(RISK_FLAT_INPUTS) scripts/risk_paths.tcl flow/kit.m
 RISK_PATHS := $(RISKS)/part_slow/paths.tsv $(RISKS)/flat_slow/paths.tsv $(RISKS)/flat_fast/paths.tsv
 $(RISKS)/report.txt: $(RISK_PATHS) $(RISK_BENCH) $(RISK_FIGURES) $(RISK_LIMITS) scripts/risk_paths.tcl
 	RISK_SESSION=table RISK_PATHS="$(RISK_PATHS)" RISK_BENCH=$(RISK_BENCH) RISK_FIGURES=$(RISK_FIGURES) \
-	  RISK_LIMITS=$(RISK_LIMITS) RISK_RUN="$(RISK_RUN)" RISK_OUT=$(@D) $(RISK_TIMER) scripts/risk_paths.tcl
+	  RISK_LIMITS=$(RISK_LIMITS) RISK_RUN="$(RISK_RUN)" RISK_CONFIG=$(RISK_CONFIG) RISK_OUT=$(@D) $(RISK_TIMER) scripts/risk_paths.tcl
 
 # the script must refuse a missing file, a group without a path and a garbled table
 $(RISKS)/faults/faults.txt: $(RISK_PART_INPUTS) scripts/risk_paths.tcl tests/cases/risk_paths_fault.sh

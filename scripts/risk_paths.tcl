@@ -282,8 +282,9 @@ if {$session ne "table"} {
   set handle [open [input RISK_FIGURES]]
   set figures [read $handle]
   close $handle
-  if {![regexp -line {^tsb_top,bench_operand_latency_cycles,(\d+)$} $figures -> latency]} {
-    error "risks: $::env(RISK_FIGURES) has no bench_operand_latency_cycles for tsb_top"
+  set config [expr {[info exists ::env(RISK_CONFIG)] ? $::env(RISK_CONFIG) : "tsb_top"}]
+  if {![regexp -line "^$config,bench_operand_latency_cycles,(\\d+)\$" $figures -> latency]} {
+    error "risks: $::env(RISK_FIGURES) has no bench_operand_latency_cycles for $config"
   }
   set handle [open [input RISK_LIMITS]]
   set limits [read $handle]

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""usage: view_faults.py VIEW.lib WORK_DIR
+
+Plants one fault at a time in copies of a timing view, and each copy must be refused by
+scripts/compare_views.py with its message: a delay 5 ps late, an arc left out, a pin renamed and a
+garbled table.
+"""
+import os
+import re
+import subprocess
+import sys
+
+view, work = sys.argv[1:3]
+os.makedirs(work, exist_ok=True)
+text = open(view).read()
+scale = 1000.0 if re.search(r'time_unit\s*:\s*"?1ns', text) else 1.0
+
+
+def late(text):
+    match = re.search(r'(cell_rise\s*\([^)]*\)\s*\{.*?values\s*\(\s*")([-0-9.eE]+)', text, re.S)
+    value = float(match.group(2)) + 5.0 / scale
+    return text[:match.start(2)] + f"{value:.6f}" + text[match.end(2):]
+
+
+def no_arc(text):
+    start = re.search(r"timing\s*\(\s*\)", text).start()
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    return text[:start] + text[end + 1:]
+
+
+def renamed(text):
+    match = re.search(r'\bpin\s*\(\s*"?([A-Za-z_][\w\[\]]*)"?\s*\)', text)
+    return text[:match.start(1)] + match.group(1) + "_renamed" + text[match.end(1):]
+
+
+def garbled(text):
+    match = re.search(r'values\s*\(', text)
+    return text[:match.end()] + "}" + text[match.end():]
+
+
+cases = {"late": (late, "values FAIL"), "no_arc": (no_arc, "arcs FAIL"), "renamed": (renamed, "pins FAIL"),
+         "garbled": (garbled, "cannot read")}
+refused = 0
+for name, (plant, expected) in cases.items():
+    faulty = os.path.join(work, f"{name}.lib")
+    with open(faulty, "w") as handle:
+        handle.write(plant(text))
+    result = subprocess.run([sys.executable, "scripts/compare_views.py", view, faulty], capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    if result.returncode == 0:
+        print(f"view_faults: {name} passed a planted fault")
+    elif expected not in output:
+        print(f"view_faults: {name} failed without '{expected}': {output.strip().splitlines()[-1:]}")
+    else:
+        print(f"view_faults: {name} refused: {[l for l in output.splitlines() if expected in l][0]}")
+        refused += 1
+print(f"view_faults: {refused} of {len(cases)} planted faults refused")
+sys.exit(0 if refused == len(cases) else 1)
