@@ -26,8 +26,8 @@ TOP_NETLIST := $(TOP)/synth.v
 all: part top
 part: part-place part-check part-image
 top: top-synth
-ci: function part-place part-check part-check-test part-flow-test part-early part-equivalence top-early \
-  scan-link-proof-test cell-classes-test
+ci: function eco1-function part-place part-check part-check-test part-flow-test part-early part-equivalence \
+  top-early scan-link-proof-test cell-classes-test
 
 # settings of each level, seen by every run whose target lies in its folder
 $(PART)/%: export DESIGN_NAME := tsb_part
@@ -374,7 +374,8 @@ include flow/clocks.mk
 include flow/handoff.mk
 include flow/eco1/eco1.mk
 
-# every level to GDS, the whole sign-off run of each level, then the project's own checks. A release run
+# every level to GDS, the change of release 1.3 on the routed partition, the whole sign-off run of each level
+# and of each change configuration, then the project's own checks of both. A release run
 # passes SIGNOFF_FLAGS=--record, and the release bars (signoff run --release) follow in runs of their own,
 # since the command takes --record and --release only apart.
 SIGNOFF_FLAGS ?=
@@ -384,8 +385,12 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff:
 	$(MAKE) part-layout
 	$(MAKE) top-gds
+	$(MAKE) eco1-layout
 	signoff run signoff/tsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tsb_part_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tsb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j4 part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets targets-test \
 	  flat-timing flat-timing-test part-cell-classes top-cell-classes cell-classes-test top-clock-sinks \
 	  PART_SCAN_NETLIST=$(PART_FINAL)/tsb_part.v TOP_SCAN_NETLIST=$(TOP)/final/tsb_top.v
+	$(MAKE) eco1-checks

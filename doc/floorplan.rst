@@ -600,3 +600,34 @@ built, every M6 strap of every partition, in both rows, must carry stacked vias 
 pair of the abstract moved by a quarter pitch, the strap check names the eight unjoined straps and stops.
 With the channel one quarter pitch too high, the grid of a whole row has no vias and grid generation
 itself stops.
+
+Changes after release
+---------------------
+
+A functional change to a released partition is made on its routed database, not by a new layout, so that
+the floorplan, the pins, the clock tree and every cell keep their places. The partition has no spare
+cells, so a change adds its own cells in the free sites between the placed ones, and the base layers
+change where they stand. The RTL, the bench and the flow scripts of the release stay as they are, and the
+change lives as patches that make applies to copies of the sources.
+
+The change of release 1.3 shows the steps.
+
+#. The patched RTL is synthesized. Net names do not survive synthesis, so the gates of the change are
+   planned by simulating the routed netlist and the patched netlist on the same random register states,
+   inputs and SRAM outputs. Nets are found by their values, and the planned gates are simulated too, so
+   that the plan stops unless every changed register gets exactly the patched next state.
+#. The new cells start at the middle of the cells that drive their inputs. Every other cell is locked,
+   the fill is taken out, and the new cells alone are legalized.
+#. Every net but those of the change is written as special wiring into a copy of the layout, so that the
+   router takes its wires as fixed shapes. The nets of the new cells and the nets that gained or lost a
+   pin are routed in that copy. Where a new cell's pins are shut in, or the router leaves markers, the
+   nets beside them are freed and routed too, but never a clock net or a net of a partition pin. The
+   routes are then put back into the layout.
+#. Setup that the change took is won back by threshold swaps of cells where they stand, only at ends
+   under the release's worst slack. The fill is put back in the free sites.
+#. The equivalence check proves the changed netlist against the synthesized patched RTL, and the
+   configuration's frozen table proves that ports, pins, pin order, outline, clock tree and placement are
+   those of the release.
+
+The top is not changed. Its own change configuration signs off the release's top database with the
+changed partition's views and stream, and its frozen table keeps every cell and wire of the top.

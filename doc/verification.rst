@@ -115,6 +115,49 @@ Every run also prints ``FIGURE cycles`` and ends with counts of the events that 
 
 A throughput figure is the number of transfers in the measured window for each 1,000 cycles: beats taken on ``rt_step_in`` (configuration beats included), responses taken on ``rt_step_out``, and operand returns. The operand latency is the number of clock edges from the edge that takes the read to the edge that samples its return, so a return valid in the eighth cycle after the request counts 8.
 
+Hits behind the origin (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the closest-hit commit so that a new t below zero never wins, whatever the committed t. Below zero means that the sign bit is set and the value is not a zero: the negative normals, the negative denormals and minus infinity. -0 still equals +0, a NaN on either side and a tie still never win, and status A follows the new rule. The bench in ``tb/`` stays as released with release 1.2. The change to the bench is kept as the patch ``eco/bench.patch``, which is applied to a copy of the bench beside the RTL patch of the change. The twelve runs and their plusargs stay the same.
+
+The patch changes the model's compare, so the values below zero in the random mix (-1.0 and 0x80000001) now lose, and it adds the number of hit lanes below zero (``behind``) to the counts that a run prints. The model's self-test gets hand-worked answers for the new rule: t values below zero against positive, zero, infinite, negative and NaN committed t, -0 against a positive t, and a hit group in which two lanes below zero lose beside a lane that wins with -0.
+
+A directed test of the new rule is added at the start of ``+test=collisions``, so both collision runs hold it. It follows the inits of every thread and takes 182 cycles (cycles 159 to 341 of the run). Its beats go through ``rt_step_in`` to partition 3, warps 4 and 5, whose records the rest of the run reads but does not change. It draws nothing from the bench's generator, so the random words of the rest of the run do not depend on it.
+
+First, seven lane groups get a ``TMAX`` write, an init and one hit group each. Every group carries the same t values on lanes 0 to 7: -1.0 (0xbf800000), -100.0 (0xc2c80000), the largest negative denormal (0x807fffff), 0x80000001, minus infinity, -0, the smallest negative normal (0x80800000) and 1.0. Only -0 and 1.0 can win.
+
+.. list-table::
+   :header-rows: 1
+
+   * - committed t
+     - status A
+     - winning lanes
+   * - 10.0 (0x41200000)
+     - 0xa0
+     - 5 (-0) and 7 (1.0)
+   * - 0x00000001
+     - 0x20
+     - 5
+   * - +0
+     - 0x00
+     - none, -0 ties
+   * - -0
+     - 0x00
+     - none, -0 ties
+   * - plus infinity
+     - 0xa0
+     - 5 and 7
+   * - minus infinity
+     - 0x00
+     - none
+   * - NaN (0x7fc00000)
+     - 0x00
+     - none
+
+Then three hit groups follow back to back on one lane group whose init sets t to 10.0, as in the collision traffic, so that a compare can take the committed t from the write pipeline. In the first group, lane 1 wins with 5.0 and the seven other lanes carry t values below zero, so status A must be 0x02 and only lane 1 may take the primitive, instance and barycentric words. In the second, lane 1 gets -1.0 against the 5.0 just written and loses, while its partner lane 0 wins with 8.0 (status A 0x01). In the third, lane 0 gets minus infinity against 8.0 and loses, and lane 1 wins with -0 against 5.0 (status A 0x02). The other lanes of these groups carry t values below zero or a tie. Last, every field of both warps is read, 16 operand reads.
+
+Every response and return of the directed test is checked by the model as in the rest of the run. Besides, each of its responses is compared in all 288 bits with a hand-worked answer, and each of its 16 returns with the hand-worked records: a winner holds the words of its group, and every other lane the ``TMAX`` of its init, 0xffffffff, 0xffffffff and 0. A difference prints a ``MISMATCH`` line that ends in "against the hand-worked answer" or "against the hand-worked record". The final sweep of the run reads these records once more through the model.
+
 Readings of the specification
 -----------------------------
 
@@ -129,6 +172,8 @@ Not covered
 -----------
 
 The bench cannot see the partition channels, so their credits, the marker acknowledgement and the spill engine's row merge are checked only through their effect at the pins. A row merge happens only when a spill waits at least four cycles in its slice, so that the spill of the other thread of its row arrives behind it. The spill storm brings that about in some runs but not in all, and which runs reach it can change with the traffic. The bench does not check that ready outputs come from registers, and it holds ``scan_en`` low. The throughput goals are judged by sign-off from the printed figures, not by the bench, and so is the timing of the step path, which the specification leaves free.
+
+The bench cannot see whether a compare takes the committed t from the write pipeline or from the bank. For the release 1.3 runs below, a probe was added to a scratch copy of the release 1.3 RTL and run in ``+test=collisions`` with seeds 1 to 4. In the directed test, only the second of the three back-to-back hit groups took its committed t (lanes 0 and 1) from the write pipeline, and the third group read the bank, so -0 is not tested against a forwarded t. The probe is not part of the bench, and a change of the RTL's timing can move these compares.
 
 Results
 -------
@@ -214,3 +259,59 @@ Each remaining mutant changes only the cycle in which something happens, never a
    * - top 9
      - A spill slice keeps its priority on the partition that has just been served.
      - The other partition of the column waits longer. No order between partitions is specified.
+
+Release 1.3 bench
+~~~~~~~~~~~~~~~~~
+
+The patched bench of release 1.3 was run in Verilator 5.046 with the build options of the sign-off bench check, on two copies: one with the release 1.3 RTL (the release 1.2 RTL with the RTL patch of the change) and one with the release 1.2 RTL. These runs were made outside the sign-off command, so the netlist runs, coverage and mutants have not been run with the patched bench. Seed 1 unless stated.
+
+On the release 1.3 RTL all twelve runs pass, in 5.7 seconds of simulation together, and each of the nine tests also passed with seeds 2 to 9. On the release 1.2 RTL all twelve runs fail, because a t below zero wins there, in the random mix of every test as well as in the directed test. ``+test=collisions`` fails at the response to the first directed hit group, in which every lane below zero has won::
+
+   MISMATCH cycle 179 (167255): response 33 of partition 3, header 1805004d: status_a ff expected a0 (care ff) lane0 bf800000 expected 41200000 lane1 c2c80000 expected 41200000 lane2 807fffff expected 41200000 lane3 80000001 expected 41200000 lane4 ff800000 expected 41200000 lane6 80800000 expected 41200000
+
+The same response also fails against the hand-worked answer. In a scratch copy of the bench with the limit of 50 mismatches raised, every directed hit group failed on the release 1.2 RTL except the two against minus infinity and NaN, which give the same answers under both rules, and so did the three back-to-back groups and all 16 reads. For comparison, the release 1.2 bench passes all twelve runs on the release 1.2 RTL and fails all twelve on the release 1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - release 1.3 RTL, cycles
+     - release 1.2 RTL, first mismatch
+   * - ``+test=workload``
+     - pass, 9,125
+     - cycle 358
+   * - ``+test=latency``
+     - pass, 2,213
+     - cycle 219
+   * - ``+test=single_owner``
+     - pass, 3,683
+     - cycle 357
+   * - ``+test=reset``
+     - pass, 2,778
+     - cycle 412
+   * - ``+test=backpressure``
+     - pass, 7,454
+     - cycle 2,097
+   * - ``+test=collisions``
+     - pass, 9,097
+     - cycle 179
+   * - ``+test=stacks``
+     - pass, 6,404
+     - cycle 3,536
+   * - ``+test=configuration``
+     - pass, 4,755
+     - cycle 1,598
+   * - ``+test=operand_storm``
+     - pass, 3,340
+     - cycle 367
+   * - ``+test=reset +seed=2``
+     - pass, 2,739
+     - cycle 810
+   * - ``+test=backpressure +seed=3``
+     - pass, 7,329
+     - cycle 1,855
+   * - ``+test=collisions +seed=4``
+     - pass, 9,129
+     - cycle 179
+
+The random traffic of a run depends on the committed t, so it changes once a hit below zero loses, and with it the figures. On the release 1.3 RTL with the patched bench, the workload gives 940.4 step beats in, 934.5 responses and 498.8 operand returns per 1,000 cycles, the single-owner workload 392.0, 389.7 and 405.0, and the operand latency stays 8 cycles. Every figure that has a goal meets it.

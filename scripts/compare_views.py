@@ -2,12 +2,14 @@
 """Compare the boundary arcs of two timing views of one block.
 
 usage: compare_views.py OLD.lib NEW.lib [--tolerance-ps PS]
+       compare_views.py --lef OLD.lef NEW.lef
 
 Every pin must have the same arcs (related pin, type and sense) in both views, and every delay,
 transition and constraint table must agree within the tolerance. The writer of a view picks each
 table's slew and load points itself, so both tables are read at the points of either one, inside the
 range that both cover. Prints one line per kind of difference and ends with 'compare_views: pass' or
-'compare_views: FAIL'.
+'compare_views: FAIL'. Two abstracts are equal when their macro lines, obstructions and every pin with
+its shapes are, in whatever order the pins stand.
 """
 import argparse
 import re
@@ -145,7 +147,47 @@ def parse(path):
     return pins, arcs
 
 
+def lef_parts(path):
+    text = open(path).read()
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.S | re.M):
+        pins[match.group(1)] = match.group(2)
+    rest = re.sub(r"^\s*PIN (\S+)\n.*?^\s*END \1\s*$\n?", "", text, flags=re.S | re.M)
+    rest = "\n".join(line.strip() for line in rest.splitlines() if line.strip())
+    if not pins:
+        raise ValueError(f"{path} holds no pin")
+    return pins, rest
+
+
+def compare_lef(old, new):
+    try:
+        old_pins, old_rest = lef_parts(old)
+        new_pins, new_rest = lef_parts(new)
+    except (OSError, ValueError) as error:
+        print(f"compare_views: FAIL, cannot read the abstracts ({error})")
+        return 1
+    failed = False
+    if set(old_pins) != set(new_pins):
+        print(f"lef_pins FAIL: {len(set(old_pins) - set(new_pins))} only in {old}, {len(set(new_pins) - set(old_pins))} only in {new}")
+        failed = True
+    differ = sorted(name for name in set(old_pins) & set(new_pins) if old_pins[name] != new_pins[name])
+    if differ:
+        print(f"lef_shapes FAIL: {len(differ)} pins differ, such as {differ[:3]}")
+        failed = True
+    elif not failed:
+        print(f"lef_pins pass: {len(old_pins)} pins with equal shapes")
+    if old_rest != new_rest:
+        print("lef_macro FAIL: the macro lines or obstructions differ")
+        failed = True
+    else:
+        print("lef_macro pass: macro lines and obstructions equal")
+    print(f"compare_views: {'FAIL' if failed else 'pass'}")
+    return 1 if failed else 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--lef":
+        sys.exit(compare_lef(sys.argv[2], sys.argv[3]))
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
     parser.add_argument("new")

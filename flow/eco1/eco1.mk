@@ -181,12 +181,14 @@ $(ECO1)/views.txt: $(ECO1_PART_VIEWS) $(addprefix $(PART)/views/,$(ECO1_VIEW_NAM
 	  echo "$$name:"; scripts/compare_views.py $(PART)/views/$$name $(ECO1_PART)/views/$$name | sed 's/^/  /' \
 	    || failed=1; \
 	done > $@.log; \
-	if cmp -s $(PART)/views/tsb_part.lef $(ECO1_PART)/views/tsb_part.lef; then echo "tsb_part.lef: equal to release 1.2"; \
-	else echo "tsb_part.lef: FAIL, differs from release 1.2"; failed=1; fi >> $@.log; \
+	echo "tsb_part.lef:" >> $@.log; \
+	scripts/compare_views.py --lef $(PART)/views/tsb_part.lef $(ECO1_PART)/views/tsb_part.lef | sed 's/^/  /' >> $@.log \
+	  || failed=1; \
 	cat $@.log; test -z "$$failed"
 	mv $@.log $@
-$(ECO1)/view_faults.txt: $(PART)/views/tsb_part_ss_func.lib scripts/compare_views.py tests/cases/view_faults.py
-	tests/cases/view_faults.py $< $(ECO1)/view_faults > $@.log 2>&1 || { cat $@.log; exit 1; }
+$(ECO1)/view_faults.txt: $(PART)/views/tsb_part_ss_func.lib $(PART)/views/tsb_part.lef scripts/compare_views.py \
+  tests/cases/view_faults.py
+	tests/cases/view_faults.py $< $(PART)/views/tsb_part.lef $(ECO1)/view_faults > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep '^view_faults:' $@.log | tee $@
 
 ECO1_CHECK_VARS := FLAT=$(ECO1)/flat FLAT_PART_NETLIST=$(ECO1_FINAL)/tsb_part.v FLAT_PART_SPEF=$(ECO1_FINAL)/tsb_part.spef \

@@ -6,11 +6,12 @@ usage: held_def.py hold PLACED.def ROUTE_NETS SHUT_CELLS MARKERS OUT.def OUT_NET
 
 hold: every routed net that is not named in ROUTE_NETS moves to SPECIALNETS with its wires written
 as special wires (each segment at its layer's width, with the same extensions, patches as rectangles),
-so that the router takes them as fixed shapes and routes only the named nets. A net whose wire on the
+so that the router takes them as fixed shapes and routes only the named nets. Special wiring keeps only
+the default spacing, so a held clock wire gets no more than that from a new one. A net whose wire on the
 two lowest layers crosses a cell named in SHUT_CELLS, whose pins the router found shut in on an
 earlier try, is released too, and so is one whose wire lies within 0.1 um of a marker that an
-earlier try left (the router's report MARKERS). Clock nets are never released. OUT_NETS lists every
-net to route.
+earlier try left (the router's report MARKERS). Clock nets and the nets of the block's pins are never
+released. OUT_NETS lists every net to route.
 splice: the named nets' entries of ROUTED.def replace theirs in PLACED.def.
 """
 import re
@@ -33,8 +34,10 @@ def entries(block):
     return out
 
 
-def layer_widths(lef):
+def layer_rules(lef):
+    """Default width and spacing of each routing layer, in um."""
     widths = {}
+    spacings = {}
     layer = None
     for line in open(lef):
         fields = line.split()
@@ -42,16 +45,34 @@ def layer_widths(lef):
             layer = fields[1]
         elif fields[:1] == ["WIDTH"] and layer and layer not in widths:
             widths[layer] = float(fields[1].rstrip(";"))
+        elif fields[:1] == ["SPACING"] and layer and layer not in spacings:
+            spacings[layer] = float(fields[1].rstrip(";"))
         elif fields[:1] == ["END"] and len(fields) > 1 and fields[1] == layer:
             layer = None
-    return widths
+    return widths, spacings
+
+
+def held_widths(text, widths, spacings, units):
+    """Width of a held wire on each layer, in database units: the default rule's, or a non-default rule's."""
+    rules = {None: {layer: int(round(width * units)) for layer, width in widths.items()}}
+    if "\nNONDEFAULTRULES " in text:
+        block = text[text.index("\nNONDEFAULTRULES "):text.index("\nEND NONDEFAULTRULES")]
+        for rule in re.split(r"\n    - ", block)[1:]:
+            name = rule.split()[0]
+            rules[name] = dict(rules[None])
+            for layer, width, spacing in re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", rule):
+                if layer in spacings:
+                    rules[name][layer] = int(width)
+    return rules
 
 
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(\d+))?\s*\)")
 
 
-def special_wiring(text, widths, units):
+def special_wiring(text, rules, units):
     """Regular ROUTED wiring of one net as special wiring statements."""
+    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+    widths = rules[rule.group(1) if rule else None]
     routing = text[text.index("+ ROUTED") + len("+ ROUTED"):]
     routing = re.split(r"\n\s*\+ (?!ROUTED)", routing)[0]
     statements = re.split(r"\bNEW\b", routing)
@@ -62,8 +83,8 @@ def special_wiring(text, widths, units):
             continue
         layer = tokens[0]
         rest = statement.split(None, 1)[1] if len(tokens) > 1 else ""
+        width = rules[None][layer] if "TAPER" in rest else widths[layer]
         rest = re.sub(r"\b(TAPER|TAPERRULE \S+|MASK \d+|VIRTUAL)\b", "", rest)
-        width = int(round(widths[layer] * units))
         half = width // 2
         points = []
         x = y = None
@@ -128,10 +149,10 @@ def cell_boxes(text, names, sizes, units, margin):
     return boxes
 
 
-def shapes(entry, widths, units, layers):
+def shapes(entry, rules, units, layers):
     """Rectangles of a net's wires, vias and patches on the given layers (a via by its lower layer)."""
     found = []
-    for line in special_wiring(entry, widths, units).splitlines():
+    for line in special_wiring(entry, rules, units).splitlines():
         rect = re.search(r"\+ RECT (M\d+) \(\s*(-?\d+) (-?\d+)\s*\) \(\s*(-?\d+) (-?\d+)\s*\)", line)
         if rect:
             if rect.group(1) in layers:
@@ -165,7 +186,7 @@ def crosses(rectangles, boxes):
 def hold(placed, route_names, shut_names, report, out, out_names, lef, *cell_lefs):
     text = open(placed).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    widths = layer_widths(lef)
+    rules = held_widths(text, *layer_rules(lef), units)
     route = set(open(route_names).read().split())
     shut = set(open(shut_names).read().split())
     cell_box = cell_boxes(text, shut, cell_sizes(cell_lefs), units, margin=units // 20)
@@ -175,10 +196,11 @@ def hold(placed, route_names, shut_names, report, out, out_names, lef, *cell_lef
     special = []
     released = 0
     for name, entry in entries(text[start:end]):
-        # clock nets are never released
-        if (cell_box or marker_box) and name not in route and "+ ROUTED" in entry and "+ USE CLOCK" not in entry:
-            if crosses(shapes(entry, widths, units, ("M1", "M2")), cell_box) or \
-                    crosses(shapes(entry, widths, units, tuple(widths)), marker_box):
+        # clock nets and nets of the block's pins are never released, since they set its views
+        fixed = "+ USE CLOCK" in entry or "( PIN " in entry.split("+")[0]
+        if (cell_box or marker_box) and name not in route and "+ ROUTED" in entry and not fixed:
+            if crosses(shapes(entry, rules, units, ("M1", "M2")), cell_box) or \
+                    crosses(shapes(entry, rules, units, tuple(rules[None])), marker_box):
                 route.add(name)
                 released += 1
                 entry = entry.split("+ ROUTED")[0].rstrip() + " ;"
@@ -187,7 +209,7 @@ def hold(placed, route_names, shut_names, report, out, out_names, lef, *cell_lef
             continue
         head = entry.split("+ ROUTED")[0].rstrip()
         head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
-        special.append(head + special_wiring(entry, widths, units) + " ;")
+        special.append(head + special_wiring(entry, rules, units) + " ;")
     nets = f"\nNETS {len(regular)} ;\n" + "\n".join(regular) + "\nEND NETS"
     text = text[:start] + nets + text[end:]
     match = re.search(r"\nSPECIALNETS (\d+) ;", text)

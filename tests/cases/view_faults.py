@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""usage: view_faults.py VIEW.lib WORK_DIR
+"""usage: view_faults.py VIEW.lib ABSTRACT.lef WORK_DIR
 
-Plants one fault at a time in copies of a timing view, and each copy must be refused by
-scripts/compare_views.py with its message: a delay 5 ps late, an arc left out, a pin renamed and a
-garbled table.
+Plants one fault at a time in copies of a timing view and of an abstract, and each copy must be
+refused by scripts/compare_views.py with its message: a delay 5 ps late, an arc left out, a pin
+renamed and a garbled table in the view, a pin shape moved and a pin left out in the abstract.
 """
 import os
 import re
 import subprocess
 import sys
 
-view, work = sys.argv[1:3]
+view, abstract, work = sys.argv[1:4]
 os.makedirs(work, exist_ok=True)
 text = open(view).read()
 scale = 1000.0 if re.search(r'time_unit\s*:\s*"?1ns', text) else 1.0
@@ -44,12 +44,30 @@ def garbled(text):
 
 cases = {"late": (late, "values FAIL"), "no_arc": (no_arc, "arcs FAIL"), "renamed": (renamed, "pins FAIL"),
          "garbled": (garbled, "cannot read")}
+lef_text = open(abstract).read()
+
+
+def moved_shape(text):
+    match = re.search(r"RECT\s+(-?[\d.]+)", text[text.index("  PIN "):])
+    start = text.index("  PIN ") + match.start(1)
+    value = float(match.group(1)) + 0.036
+    return text[:start] + f"{value:.4f}" + text[start + len(match.group(1)):]
+
+
+def no_pin(text):
+    match = re.search(r"^\s*PIN (\S+)\n.*?^\s*END \1\s*$\n", text, re.S | re.M)
+    return text[:match.start()] + text[match.end():]
+
+
+lef_cases = {"moved_shape": (moved_shape, "lef_shapes FAIL"), "no_pin": (no_pin, "lef_pins FAIL")}
 refused = 0
-for name, (plant, expected) in cases.items():
-    faulty = os.path.join(work, f"{name}.lib")
+for name, (plant, expected) in list(cases.items()) + list(lef_cases.items()):
+    is_lef = name in lef_cases
+    faulty = os.path.join(work, f"{name}.{'lef' if is_lef else 'lib'}")
     with open(faulty, "w") as handle:
-        handle.write(plant(text))
-    result = subprocess.run([sys.executable, "scripts/compare_views.py", view, faulty], capture_output=True, text=True)
+        handle.write(plant(lef_text if is_lef else text))
+    command = ["--lef", abstract, faulty] if is_lef else [view, faulty]
+    result = subprocess.run([sys.executable, "scripts/compare_views.py", *command], capture_output=True, text=True)
     output = result.stdout + result.stderr
     if result.returncode == 0:
         print(f"view_faults: {name} passed a planted fault")
@@ -58,5 +76,6 @@ for name, (plant, expected) in cases.items():
     else:
         print(f"view_faults: {name} refused: {[l for l in output.splitlines() if expected in l][0]}")
         refused += 1
-print(f"view_faults: {refused} of {len(cases)} planted faults refused")
-sys.exit(0 if refused == len(cases) else 1)
+total = len(cases) + len(lef_cases)
+print(f"view_faults: {refused} of {total} planted faults refused")
+sys.exit(0 if refused == total else 1)
