@@ -618,11 +618,12 @@ The change of release 1.3 shows the steps.
    that the plan stops unless every changed register gets exactly the patched next state.
 #. The new cells start at the middle of the cells that drive their inputs. Every other cell is locked,
    the fill is taken out, and the new cells alone are legalized.
-#. Every net but those of the change is written as special wiring into a copy of the layout, so that the
-   router takes its wires as fixed shapes. The nets of the new cells and the nets that gained or lost a
-   pin are routed in that copy. Where a new cell's pins are shut in, or the router leaves markers, the
-   nets beside them are freed and routed too, but never a clock net or a net of a partition pin. The
-   routes are then put back into the layout.
+#. The nets of the new cells and the nets that gained or lost a pin lose their wires and are routed again,
+   globally and in detail, on the routed layout. The router may move other wires to make way, and the
+   sign-off's frozen table counts every net whose wire changed. Holding every other wire as special
+   wiring was tried and dropped, because special wiring keeps only the default spacing from the clock
+   nets, whose rule wants double: the new wires then ran beside them and raised the clock's latency by
+   4 ps (``runs/eco1_1_3.rst``).
 #. Setup that the change took is won back by threshold swaps of cells where they stand, only at ends
    under the release's worst slack. The fill is put back in the free sites.
 #. The equivalence check proves the changed netlist against the synthesized patched RTL, and the

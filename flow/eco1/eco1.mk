@@ -51,10 +51,9 @@ $(ECO1_PART)/arrivals.txt: $(ECO1_PART)/candidates.txt $(PART_FINAL)/tsb_part.od
 $(ECO1_PART)/nets.tcl: $(PART_FINAL)/tsb_part.v $(ECO1_PART)/synth.v $(ECO1_PART)/arrivals.txt flow/eco1/nets.py flow/kit.mk
 	$(ECO1_NETS) $< --arrivals $(ECO1_PART)/arrivals.txt --out $@ | tee $(@D)/nets.log
 
-# the change on the routed database, then the partition's parasitics, timing and stream as at release 1.2
-# the gates are placed on the start database, their nets routed with every other wire held, and the
-# routes spliced back before timing and fill
-ECO1_SCRIPTS := flow/eco1/part.tcl flow/eco1/route.tcl flow/eco1/finish.tcl flow/eco1/timing.tcl flow/eco1/held_def.py
+# the change on the routed database, where the gates are placed, routed and timed and the fill goes back,
+# then the partition's parasitics, timing and stream as at release 1.2
+ECO1_SCRIPTS := flow/eco1/part.tcl
 $(ECO1_PART)/keys/eco.key: $(PART_FINAL)/tsb_part.odb $(ECO1_PART)/nets.tcl $(ECO1_SCRIPTS) $(LAYOUT_COMMON) \
   flow/part/scenes.tcl constraints/tsb_part.sdc $(PART_SHIFT_SDC) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
@@ -62,30 +61,7 @@ $(ECO1_FINAL)/tsb_part.odb: $(ECO1_PART)/keys/eco.key
 	@mkdir -p $(@D) $(ECO1_PART)/logs $(ECO1_PART)/reports
 	RESULTS_DIR=$(@D) START_DB=$(PART_FINAL)/tsb_part.odb ECO_NETS=$(ECO1_PART)/nets.tcl \
 	  $(LAYOUT) flow/eco1/part.tcl > $(ECO1_PART)/logs/eco.log 2>&1 || { tail -20 $(ECO1_PART)/logs/eco.log; exit 1; }
-	: > $(@D)/eco1_shut_cells.txt
-	: > $(@D)/eco1_markers.rpt
-	for try in 1 2 3 4 5; do \
-	  flow/eco1/held_def.py hold $(@D)/eco1_placed.def $(@D)/eco1_route_nets.txt $(@D)/eco1_shut_cells.txt \
-	    $(@D)/eco1_markers.rpt $(@D)/eco1_held.def $(@D)/eco1_route_all.txt $(TECH_LEF) $(SC_LEF) \
-	    | tee -a $(ECO1_PART)/logs/eco.log; \
-	  if RESULTS_DIR=$(@D) HELD_DEF=$(@D)/eco1_held.def ROUTED_DEF=$(@D)/eco1_held_routed.def \
-	    $(LAYOUT) flow/eco1/route.tcl > $(ECO1_PART)/logs/eco_route.log 2>&1; then \
-	    grep -q '^eco1: 0 violations' $(ECO1_PART)/logs/eco_route.log && { routed=1; break; }; \
-	    cat $(ECO1_PART)/reports/eco1_drc.rpt >> $(@D)/eco1_markers.rpt; \
-	  else \
-	    grep -q 'DRT-0073' $(ECO1_PART)/logs/eco_route.log || { tail -20 $(ECO1_PART)/logs/eco_route.log; exit 1; }; \
-	    grep -o 'No access point for [^/ ]*' $(ECO1_PART)/logs/eco_route.log | cut -d' ' -f5 \
-	      | sort -u - $(@D)/eco1_shut_cells.txt > $(@D)/eco1_shut_cells.new; \
-	    mv $(@D)/eco1_shut_cells.new $(@D)/eco1_shut_cells.txt; \
-	  fi; \
-	  echo "eco1: try $$try left $$(grep -c 'violation type' $(ECO1_PART)/reports/eco1_drc.rpt 2>/dev/null || true) markers," \
-	    "$$(wc -l < $(@D)/eco1_shut_cells.txt) cells with shut-in pins" | tee -a $(ECO1_PART)/logs/eco.log; \
-	done; test -n "$$routed"
-	flow/eco1/held_def.py splice $(@D)/eco1_placed.def $(@D)/eco1_held_routed.def $(@D)/eco1_route_all.txt \
-	  $(@D)/eco1_routed.def | tee -a $(ECO1_PART)/logs/eco.log
-	RESULTS_DIR=$(@D) ROUTED_DEF=$(@D)/eco1_routed.def \
-	  $(LAYOUT) flow/eco1/finish.tcl > $(ECO1_PART)/logs/eco_finish.log 2>&1 || { tail -20 $(ECO1_PART)/logs/eco_finish.log; exit 1; }
-	grep -h -E '^(timing|eco1|held_def):' $(ECO1_PART)/logs/eco.log $(ECO1_PART)/logs/eco_route.log $(ECO1_PART)/logs/eco_finish.log
+	grep -E '^(timing|eco1):' $(ECO1_PART)/logs/eco.log
 	MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" LAYOUT_DEF=$(@D)/tsb_part.def SPEF_OUT=$(@D)/tsb_part.spef \
 	  $(OPENROAD) -exit flow/spef.tcl > $(ECO1_PART)/logs/final_spef.log 2>&1 || { tail -20 $(ECO1_PART)/logs/final_spef.log; exit 1; }
 	FINAL_DB=$@ FINAL_SPEF=$(@D)/tsb_part.spef $(LAYOUT) flow/part/final_timing.tcl \

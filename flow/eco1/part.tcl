@@ -10,15 +10,36 @@ read_modes
 define_scenes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
 set block [ord::get_db_block]
-source $flow/eco1/timing.tcl
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc extract_and_time {stage} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::results/$stage.spef
+  read_spef $::results/$stage.spef
+  read_modes
+  report_scenes $stage
+}
+
+# the commit's win registers, whose inputs the change reaches
+proc report_win_paths {stage} {
+  set ends [get_pins {u_commit.win_mask*/D}]
+  foreach scene {func_slow func_fast} {
+    set path_delay [expr {$scene eq "func_slow" ? "max" : "min"}]
+    set worst [lindex [find_timing_paths -path_delay $path_delay -scenes $scene -to $ends -sort_by_slack] 0]
+    puts [format "eco1: %s %s slack into win_mask %.1f ps from %s" $stage $scene \
+      [get_property $worst slack] [get_full_name [get_property $worst startpoint]]]
+  }
+  report_checks -path_delay max -scenes func_slow -to $ends -fields {slew capacitance fanout} -digits 1 \
+    > $::reports/eco1_${stage}_win_setup.txt
+  report_checks -path_delay min -scenes func_fast -to $ends -digits 1 > $::reports/eco1_${stage}_win_hold.txt
+}
 
 extract_and_time start
 report_win_paths start
-set file [open $results/eco1_start.tcl w]
-puts $file "set start_setup [worst_slack -max]"
-puts $file "set start_hold [worst_slack -min]"
-close $file
+set start_setup [worst_slack -max]
+set start_hold [worst_slack -min]
 
 # every start cell, which stays where it is while the new ones find legal places
 set before {}
@@ -28,6 +49,7 @@ foreach inst [$block getInsts] {
 
 # the new gates and nets, and the register pins moved onto them
 source $::env(ECO_NETS)
+global_route -start_incremental
 set touched {}
 # Each new gate starts at the middle of the cells that drive its inputs, and a gate that drives a win
 # register's input also counts that register, so that the nets that it taps gain only a short branch.
@@ -96,16 +118,48 @@ foreach inst $kept {
 check_placement
 global_connect
 
-# The nets of the new cells and the nets that lost a pin are routed again by the next session, with
-# every other wire held, so that no neighbour and no clock net gives way.
+# The nets of the new cells and the nets that gained or lost a pin are routed again. The router may move
+# other wires to make way, and the sign-off's frozen table counts every net whose wire changed.
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set file [open $results/eco1_route_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
-close $file
-puts "eco1: [dict size $touched] nets to route again"
-write_def $results/eco1_placed.def
+puts "eco1: [dict size $touched] nets routed again"
+global_route -end_incremental
+file delete -force $reports/eco1_drc.rpt
+detailed_route -output_drc $reports/eco1_drc.rpt -bottom_routing_layer $bottom_routing_layer \
+  -top_routing_layer $top_routing_layer -verbose 1
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco1_drc.rpt]]]
+puts "eco1: $violations violations left by the router"
+set antennas [check_antennas -report_file $reports/eco1_antennas.txt]
+puts "eco1: $antennas nets break the antenna rules"
+extract_and_time eco1
+
+# Setup that the change took is won back by faster threshold flavours of cells where they stand, which
+# keeps every place and wire. Only ends under the start's worst slack are touched, and the clock tree
+# is left alone.
+if {[worst_slack -max] < $start_setup} {
+  repair_timing -setup -sequence vt_swap -setup_margin $start_setup -skip_last_gasp
+  report_scenes vt_swap
+}
+report_win_paths eco1
+puts [format "eco1: worst setup %.1f ps (start %.1f), worst hold %.1f ps (start %.1f)" \
+  [worst_slack -max] $start_setup [worst_slack -min] $start_hold]
+
+# the fill where no new cell stands, as the final stage places it
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+check_supplies 0
+
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/eco1_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco1_hold_paths.txt
+report_design_area
+
+set name $::env(DESIGN_NAME)
+write_db $results/$name.odb
+write_def $results/$name.def
+write_verilog $results/$name.v
