@@ -432,6 +432,34 @@ The top's flow closes its side of each partition port against the port budget (P
 force) through a budget view of the slow corner, in which each input's setup check and each output's clock
 to output are moved to what the budget leaves. That view serves the flow only.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the closest-hit commit: a new t below zero never wins (Interface, Hit).
+The change is made on the routed partition of release 1.2, and the top is not changed. An integrator of
+release 1.2 gets these new files, and keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - GDS
+     - new: the partition's stream with the cells and wires of the change, merged into the top's four
+       places; the top's own cells and wires are those of release 1.2
+   * - netlist
+     - new for the partition (its cells are those of release 1.2 with the change's gates added and some
+       cells changed to a faster threshold flavour in place); the top's is that of release 1.2
+   * - SPEF
+     - new for the partition; the top's is that of release 1.2
+   * - Liberty
+     - new timing views of the partition at every corner and mode, whose arcs differ from release 1.2's as
+       the change record gives
+   * - LEF
+     - the same pins, shapes, obstructions and outline as release 1.2 (compared pin by pin)
+   * - pins, port delays and budgets
+     - unchanged
+
 Hand-off views
 --------------
 

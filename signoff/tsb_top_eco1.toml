@@ -7,11 +7,11 @@ patience = 3
 [vars]
 copy = "src"
 
-# the top of release 1.2 as it stands, with the changed partition in its four places
+# a copy of the top of release 1.2, with the changed partition in its four places
 [files]
 synth = "build/tsb_top/synth.v"
-def = "build/tsb_top/final/tsb_top.def"
-gds = "build/eco1/tsb_top/tsb_top.gds"
+def = "build/eco1/tsb_top/final/tsb_top.def"
+gds = "build/eco1/tsb_top/final/tsb_top.gds"
 
 [[macro]]
 name = "tsb_part"

@@ -167,6 +167,20 @@ $(ECO1)/view_faults.txt: $(PART)/views/tsb_part_ss_func.lib $(PART)/views/tsb_pa
 	tests/cases/view_faults.py $< $(PART)/views/tsb_part.lef $(ECO1)/view_faults > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep '^view_faults:' $@.log | tee $@
 
+# The sign-off command will not compare a layout with itself, so the top's frozen table cannot run on the
+# unchanged top. The top's layout and netlist are held to release 1.2's byte for byte instead, and the
+# same check must fail on a copy with one cell moved.
+$(ECO1)/top_unchanged.txt: $(addprefix $(ECO1_TOP_FINAL)/,tsb_top.def tsb_top.v) $(TOP)/final/tsb_top.def $(TOP)/final/tsb_top.v
+	for name in tsb_top.def tsb_top.v; do \
+	  if cmp -s $(TOP)/final/$$name $(ECO1_TOP_FINAL)/$$name; then echo "$$name: equal to release 1.2"; \
+	  else echo "$$name: FAIL, differs from release 1.2"; exit 1; fi; \
+	done > $@.log
+	sed '0,/ PLACED ( /s/ PLACED ( \([0-9]*\)/ PLACED ( 1\1/' $(ECO1_TOP_FINAL)/tsb_top.def > $(ECO1)/top_moved.def
+	if cmp -s $(TOP)/final/tsb_top.def $(ECO1)/top_moved.def; then echo "the check passed a top with a moved cell"; exit 1; fi
+	echo "tsb_top.def with one cell moved: FAIL, as planted" >> $@.log
+	mv $@.log $@
+	cat $@
+
 ECO1_CHECK_VARS := FLAT=$(ECO1)/flat FLAT_PART_NETLIST=$(ECO1_FINAL)/tsb_part.v FLAT_PART_SPEF=$(ECO1_FINAL)/tsb_part.spef \
   FLAT_TOP_NETLIST=$(ECO1_TOP_FINAL)/tsb_top.v \
   RISKS=$(ECO1)/risks RISK_BENCH=$(ECO1)/src/tb/tsb_tb.sv RISK_CONFIG=tsb_top_eco1 \
@@ -177,4 +191,5 @@ ECO1_CHECK_VARS := FLAT=$(ECO1)/flat FLAT_PART_NETLIST=$(ECO1_FINAL)/tsb_part.v 
 .PHONY: eco1-checks
 eco1-checks: eco1-sources
 	$(MAKE) $(ECO1_CHECK_VARS) reset-xcheck flat-timing risk-paths targets
-	$(MAKE) $(ECO1_PART)/scan_flush.txt $(ECO1_TOP)/scan_flush.txt $(ECO1)/views.txt $(ECO1)/view_faults.txt eco1-old-bench
+	$(MAKE) $(ECO1_PART)/scan_flush.txt $(ECO1_TOP)/scan_flush.txt $(ECO1)/views.txt $(ECO1)/view_faults.txt \
+	  $(ECO1)/top_unchanged.txt eco1-old-bench

@@ -1,0 +1,223 @@
+Release 1.3 change: a negative t never commits
+==============================================
+
+Release 1.3 changes the closest-hit commit so that a new t below zero never wins (Interface, Hit). The
+change is made on the routed partition of release 1.2 (partition run 28, commit 29d8c90), whose final DEF
+the build folder of these runs held byte for byte, and the top of release 1.2 (top run 21) is not changed.
+Every run below is a run of ``make eco1-layout`` at eight threads, unless it says otherwise, on the same
+start.
+
+.. image:: part_route_1_3.png
+   :width: 300
+   :alt: routed partition after the change, ECO run 9
+
+The change
+----------
+
+The RTL patch adds one term to the commit's compare: a new t whose sign bit is set and whose other bits
+are not all zero never wins. Synthesis of the patched copy keeps every register name. The win registers
+``u_commit.win_mask[0]`` to ``[7]`` are the only registers whose next state changes.
+
+Net names do not survive synthesis, so ``flow/eco1/nets.py`` simulates the routed netlist and the patched
+synthesized netlist on the same 256 random register states, inputs and SRAM outputs, and finds nets by
+their values. Each lane word bit is the queue slot that ``current_slot`` selects. For 248 of the 256 bits
+some net carries it, and the other 8 are made from the widest partial selection that a net carries and a
+NOR2 of the missing slot's select and register. Inside each win register's own logic the script tries
+every entry net with the negative test put on it, with and without the register's load condition (state
+WAIT with the committed t returning), and keeps the entry nearest the register that gives exactly the
+patched next state. Only two kinds of entry do: the lane's hit mask, six to nine gates ahead of the
+register, and the register's own input with the load condition. The planned gates are simulated too, and
+the script stops unless every win register then gets the patched next state.
+
+The final plan adds 120 cells: per lane an OR tree of the 31 magnitude bits (OR5, OR4, OR3, OR2, NAND3 and
+NAND2 gates, INV where a bit is only inverted), an AND2 of the sign and the load condition, an OAI21 and an
+AND2 (SLVT) on the register's input, and one NOR3 for the load condition, which all lanes share.
+
+Runs
+----
+
+.. list-table:: Change runs (functional mode, SS, on the flow's own extraction; start: +29.4 ps setup, +68.5 ps into ``win_mask``, +9.3 ps hold)
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - cells
+     - nets routed
+     - into ``win_mask`` (ps)
+     - after threshold swaps (ps)
+     - result
+   * - 1
+     - the hit mask's entry pin, gates at the register
+     - 107
+     - 381
+     - -263.9
+     - not run
+     - wrong nets: the simulator read ``!A * !B`` as ``!(A * !B)``
+   * - 2
+     - simulator corrected and checked against the patched netlist; the register's input with the load
+       condition; the earliest copy of each bit; gates at the register
+     - 136
+     - 403
+     - -81.8
+     - not run
+     - a tapped NAND2x1 drove 19.7 fF to a far gate
+   * - 3
+     - each gate at the middle of the cells that drive its inputs
+     - 136
+     - 403
+     - -32.5
+     - not run
+     - taps on the compare's own late nets
+   * - 4
+     - the copy of each bit with the most slack; threshold swaps where setup moved
+     - 120
+     - 387 (734 counted by sign-off)
+     - -41.0
+     - +29.4 (31 cells)
+     - kept; 6 clock nets and 348 other nets moved by the router
+   * - 5
+     - every other wire held as special wiring, neighbours of shut-in pins and markers freed
+     - 120
+     - 570
+     - -53.7
+     - +29.9
+     - 29 pin nets freed, a view arc moved by 27.3 ps
+   * - 6
+     - clock and pin nets never freed (four threads)
+     - 120
+     - 541
+     - -64.3
+     - +29.3
+     - clock mean +4.0 ps at SS, the view's setup WNS 27.1 ps against 35.6
+   * - 7
+     - held clock wires widened by their rule's extra spacing
+     - 120
+     - not routed
+     - 
+     - 
+     - 61,124 markers (35,758 from M4 up)
+   * - 8
+     - nets to route at the clock's double spacing (six threads)
+     - 120
+     - 554
+     - 
+     - +6.8
+     - swaps could not win the detours back
+   * - 9
+     - run 4's flow, as committed
+     - 120
+     - 387 (see sign-off)
+     - -41.0
+     - +29.4 (31 cells)
+     - signed off below
+
+Run 1 chose its nets with a simulator whose Liberty parser gave ``!`` a wider reach than ``*``, so the
+signatures of most gates were wrong and the routed and the synthesized netlist of release 1.2 disagreed on
+3,366 registers. The parser was rewritten as a small recursive descent, after which the two netlists of
+release 1.2 agree on all eight win registers, and the patched one differs from them there alone. Runs 2 and 3 show that the taps, not the new gates,
+cost the setup: the lane word nets are the compare's own inputs, driven by x1 gates, and a tap with a long
+branch slowed them by up to 60 ps. Run 4 taps the copy of each bit with the most slack, and 31 cells on
+the compare's paths then moved to a faster threshold flavour where they stand, which brought the worst
+end back to the start's +29.4 ps.
+
+The router moved 6 clock nets and 348 signal nets beside the new wires in run 4, and the views' port arcs
+moved with them. Runs 5 to 8 tried to hold every other wire. Holding wires as special wiring loses the
+clock nets' double spacing, so the new wires ran beside the clock nets, whose capacitance rose (384 of
+908 clock nets changed in the extraction) and the clock's mean latency rose by 4.0 ps at SS, which cost the
+partition's view 8.5 ps of setup. Widening the held clock wires by their extra spacing made the wide
+metal rules fail everywhere (run 7), and routing the new nets at double spacing made detours that the
+threshold swaps could not make up (run 8). The flow went back to run 4's route (run 9).
+
+Sign-off of run 9
+-----------------
+
+The partition's change configuration (``signoff run signoff/tsb_part_eco1.toml -j 10``, 29 minutes)::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  goals        2 of 3 items passed
+          fail nets_rerouted: 734 (at most 446)
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for tsb_part_eco1: run once with --record, and commit it
+  SIGNOFF FAIL tsb_part_eco1 (not signed off): 28 passed; failed: goals, record
+
+The frozen table counts 120 cells added, none removed or moved, 30 resized (the threshold swaps) and 734
+nets rerouted. Equivalence proves the changed netlist against the synthesized patched RTL, and the bench
+passes its 12 runs on the patched RTL, on the patched copy's synthesized netlist and on the changed
+routed netlist. The record fails because no run with ``--record`` has been made for the change
+configurations. That run belongs to the release run of 1.3.
+
+The patched bench on the release 1.2 RTL (``make eco1-old-bench``, that is ``signoff run
+signoff/tsb_part_eco1.toml -D copy=old --only design,bench``) fails all 12 runs, the collision runs first
+at the directed test::
+
+  fail run/test=collisions,seed=4: BENCH FAIL: 52 mismatches in collisions, after: MISMATCH cycle 179
+    (167255): response 33 of partition 3, header 1805004d: status_a ff expected a0 (care ff) lane0 bf800000
+    expected 41200000 lane1 c2c80000 expected 41200000 lane2 807fffff exp...
+
+Margins
+-------
+
+.. list-table:: Release 1.2 against the change (ps, SS setup, FF hold unless stated)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - run 9
+     - source
+   * - compare into ``win_mask``, from ``current_slot``
+     - +82.8
+     - +44.3
+     - ``make risk-paths`` on the changed partition, partition session
+   * - compare into ``win_mask``, from the forwarded t
+     - +103.6
+     - +79.6
+     - same
+   * - partition sign-off setup / hold
+     - +34.3 / +10.8
+     - +32.5 / +11.2
+     - sign-off, functional mode
+   * - partition final timing of the flow, setup / hold
+     - +29.7 / +10.3
+     - +32.8 / +11.6
+     - ``final_timing.tcl``, the worst of both modes
+   * - flat setup, top paths / inside the partitions
+     - +47.8 / +70.4
+     - +47.5 / +44.3
+     - flat run of the release 1.2 top with the changed partition
+   * - flat setup inside the partitions, paths not into ``win_mask``
+     - +70.4
+     - +70.4
+     - one session of the flat script with a filter on the endpoints
+   * - flat hold, top paths / inside the partitions
+     - +8.8 / +12.7
+     - +8.8 / +12.7
+     - flat run
+   * - tightest partition side / top side of a port budget
+     - +32.1 / +64.9
+     - +32.0 / +64.9
+     - flat run, proposed budget table
+   * - operand return, tightest leg (``u_part0``)
+     - +164.2
+     - +164.2
+     - ``make risk-paths``
+
+The compare path keeps +44.3 ps, above the partition's worst setup of release 1.2 (+34.3 ps). It is now
+the worst path inside the partitions in flat timing, where every other path keeps release 1.2's +70.4 ps.
+The partition's sign-off setup fell by 1.8 ps on its input pin paths (``opr_req_field[1]`` from +34.3 to
++32.5 ps, ``opr_req_valid`` from +35.5 to +33.7 ps, ``step_in_beat[251]`` from +40.1 to +38.4 ps). These
+pins' registers are clocked from leaves whose nets the router moved beside the change, and their paths
+hold no gate of the change. The top side of the spill_fill inputs fell from +101.7 to +99.7 ps, and every
+other side of every interface moved by 0.5 ps or less.
+
+The timing views of the changed partition differ from release 1.2's: 212 of the 9,404 tables of the slow
+functional view by more than 1 ps, 81 setup and 71 hold checks of input pins (up to 8.9 ps at
+``step_in_beat[64]``), 58 output delays (up to 5.5 ps) and the minimum period, from 867.3 to 894.8 ps,
+which the compare path now sets. The abstract is equal to release 1.2's, pin by pin, with its pins in
+another order in the file.
