@@ -263,7 +263,7 @@ Each remaining mutant changes only the cycle in which something happens, never a
 Release 1.3 bench
 ~~~~~~~~~~~~~~~~~
 
-The patched bench of release 1.3 was run in Verilator 5.046 with the build options of the sign-off bench check, on two copies: one with the release 1.3 RTL (the release 1.2 RTL with the RTL patch of the change) and one with the release 1.2 RTL. These runs were made outside the sign-off command, so the netlist runs, coverage and mutants have not been run with the patched bench. Seed 1 unless stated.
+The patched bench of release 1.3 was run in Verilator 5.046 with the build options of the sign-off bench check, on two copies: one with the release 1.3 RTL (the release 1.2 RTL with the RTL patch of the change) and one with the release 1.2 RTL. Seed 1 unless stated. The partition's change configuration then ran the same bench in sign-off on the development build of the change (ECO run 9): its 12 runs passed on the patched RTL, and gate simulation passed all 24 items on the synthesized patched netlist and on the changed routed netlist, coverage passed and the mutant checks passed (``runs/eco1_1_3.rst``). ``make eco1-old-bench`` runs the patched bench on the release 1.2 RTL through sign-off's bench check and requires all 12 runs to fail, as they did there.
 
 On the release 1.3 RTL all twelve runs pass, in 5.7 seconds of simulation together, and each of the nine tests also passed with seeds 2 to 9. On the release 1.2 RTL all twelve runs fail, because a t below zero wins there, in the random mix of every test as well as in the directed test. ``+test=collisions`` fails at the response to the first directed hit group, in which every lane below zero has won::
 
