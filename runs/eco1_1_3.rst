@@ -161,6 +161,33 @@ at the directed test::
     (167255): response 33 of partition 3, header 1805004d: status_a ff expected a0 (care ff) lane0 bf800000
     expected 41200000 lane1 c2c80000 expected 41200000 lane2 807fffff exp...
 
+The top's change configuration (``signoff run signoff/tsb_top_eco1.toml -j 8``, about an hour beside
+other runs) signs off a copy of release 1.2's top with the changed partition's views and stream::
+
+  ERROR frozen       0 of 1 items passed
+          error run: frozen.start is the final layout itself
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  coverage     4 of 4 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  levels       0 of 1 items passed
+          fail tsb_part: build/signoff/tsb_part_eco1/report.json says FAIL
+  ERROR goals        5 of 7 items passed
+          error cells_added: this run measured no figure cells_added; ...
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL tsb_top_eco1 (not signed off): 27 passed; failed: frozen, levels, goals, record
+
+The command will not compare a layout with itself, and the top's layout is release 1.2's, so its frozen
+table and the goals that rest on it cannot run. ``make eco1-checks`` holds the top's DEF and netlist to
+release 1.2's byte for byte instead, and fails on a copy with one cell moved. The levels check fails
+because it reads the partition's failing report. The top keeps +46.7 ps of setup and +9.1 ps of hold
+(+9.08 against +9.10 ps), its IR drop reads 1.28% against 1.27%, and the block's power 294.24 against
+294.57 mW (estimates).
+
 Margins
 -------
 
@@ -221,3 +248,58 @@ functional view by more than 1 ps, 81 setup and 71 hold checks of input pins (up
 ``step_in_beat[64]``), 58 output delays (up to 5.5 ps) and the minimum period, from 867.3 to 894.8 ps,
 which the compare path now sets. The abstract is equal to release 1.2's, pin by pin, with its pins in
 another order in the file.
+
+The operand return's tightest leg
+---------------------------------
+
+The leg from ``u_part0``'s return valid register into the west column's merge registers fell from
++185.5 ps (release 1.1, the same figure for ``u_part1`` was +185.3 ps) to +164.2 ps in release 1.2, and
+stays +164.2 ps with the change. Release 1.1 was built again from commit 97189db at eight threads to
+trace it (``make part-layout top-gds``, then the flat session of ``make risk-paths``), and gave +185.5 and
++185.3 ps as released. Its path against the flat run of release 1.3 (ps, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - release 1.1
+     - release 1.3
+     - change
+   * - launch clock at ``u_part0/opr_rsp_valid``
+     - 533.9
+     - 528.1
+     - -5.8
+   * - clock to output, the partition's output inverter and pin buffer
+     - 211.4
+     - 235.9
+     - +24.5
+   * - the top's logic from the pin to ``merge_word``
+     - 399.2
+     - 414.8
+     - +15.6
+   * - capture clock, setup time and pessimism
+     - 1330.0 required
+     - 1343.0 required
+     - +13.0
+   * - slack
+     - +185.5
+     - +164.2
+     - -21.3
+
+Two changes of release 1.2 cost the leg its 21 ps. The top's hold repair at FF, which 1.2 runs with SS in
+view, put a hold buffer (``hold13290``, 36.9 ps) on the merge register's input, where 1.1 had none, and
+the rest of the top's logic is 21.3 ps faster, so the top's part grew by 15.6 ps. And the top no longer
+buffers the partition's pin (``rebuffer6690``, a BUFx6f in 1.1): the pin buffer inside the partition now
+drives two loads of the top and 11.4 fF instead of one and 8.2 fF, which costs the partition's output
+inverter and buffer 24.5 ps. The launch 5.8 ps earlier and the merge register's setup time 13.3 ps
+smaller give 18.7 ps back. Neither change comes from the change of release 1.3, whose
+cells lie in the commit, away from the operand return.
+
+What was not run
+----------------
+
+The release run of 1.3 was not made: ``make signoff`` from an empty build folder with ``--record``, the
+release bars of the two change configurations, and ``make handoff`` of the changed design with its
+read-back. The figures above come from the development build, in which release 1.2's databases were those
+of its release run. The hand-off read-back compares its timing with the rows of ``tsb_part`` and
+``tsb_top`` in the record and knows no row of a change configuration yet.

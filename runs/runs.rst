@@ -954,3 +954,8 @@ partition run 27, run 19 repairs FF hold with SS in view, and run 20 keeps each 
 is run 20's flow again in the release 1.2 run from an empty folder, on commit 29d8c90, with the same final
 layout (``runs/release_1_2.rst``). The cells of runs 16, 17, 20 and 21 are standard cells less taps, and
 runs 11, 12, 15, 18 and 19 kept no cell count.
+
+Change runs 1 to 9 are release 1.3's change on the routed partition of run 28, each a run of ``make
+eco1-layout`` from the same start (``runs/eco1_1_3.rst``, Runs). Run 9 routed clean (no violation, no
+antenna), with +29.4 ps of setup and +11.0 ps of hold on the flow's extraction, 43,816 cells less taps and
+734 nets rerouted.
