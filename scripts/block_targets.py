@@ -131,7 +131,8 @@ for level, variable in (("tsb_part", "PART_DEF"), ("tsb_top", "TOP_DEF")):
     except OSError as error:
         stale.append(f"{os.environ[variable]} unreadable ({error.strerror})")
         continue
-    if recorded != [current]:
+    # a change configuration's report also holds the start of its frozen table
+    if current not in recorded:
         stale.append(f"the {level} report judged another {level}.def than {os.environ[variable]}")
 judge("ir_layout", not stale, "; ".join(stale) if stale else "both reports judged the routed DEFs checked here")
 
