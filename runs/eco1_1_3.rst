@@ -249,6 +249,42 @@ functional view by more than 1 ps, 81 setup and 71 hold checks of input pins (up
 which the compare path now sets. The abstract is equal to release 1.2's, pin by pin, with its pins in
 another order in the file.
 
+Own checks
+----------
+
+On the changed design, each as ``make eco1-checks`` runs it (the known risks with the latency of release
+1.2's record, since the change configurations have none yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush, changed partition alone and through the top
+     - pass: four chains of 3,303 and 3,304 flip-flops, 16,764 to 16,768 through the top
+   * - four-state reset check on the patched RTL, top and partition
+     - pass: every control output known after reset
+   * - flat timing, four contexts, both modes, SS and FF
+     - pass (Margins above)
+   * - known risks
+     - pass (Margins above)
+   * - layout targets of both levels
+     - all met: SLVT 4.7% of the partition's cells (2,070), routed utilization 55.3%, the M6 bands 34.1% free,
+       IR 0.44% and 1.28% (estimates)
+   * - timing views against release 1.2's
+     - FAIL: 212 tables differ by more than 1 ps (``eco1_view_arcs`` in the pending list); the abstract is
+       equal pin by pin
+   * - view and abstract compare on planted faults
+     - 6 of 6 refused
+   * - the top against release 1.2, byte for byte
+     - pass: DEF and netlist equal; a copy with one cell moved fails
+   * - the patched bench on the release 1.2 RTL
+     - all 12 runs fail, as they must
+
+The layout targets needed one fix: the check that each sign-off report judged the DEF under test took the
+report's only DEF input, and a change configuration's report also lists the start of its frozen table.
+``targets-test`` was run again on release 1.2's layouts after the fix.
+
 The operand return's tightest leg
 ---------------------------------
 

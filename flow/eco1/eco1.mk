@@ -181,6 +181,8 @@ $(ECO1)/top_unchanged.txt: $(addprefix $(ECO1_TOP_FINAL)/,tsb_top.def tsb_top.v)
 	mv $@.log $@
 	cat $@
 
+# The known-risk table quotes the latency that the change configuration's record holds, so these checks
+# follow a sign-off run with --record, as make signoff for a release makes it.
 ECO1_CHECK_VARS := FLAT=$(ECO1)/flat FLAT_PART_NETLIST=$(ECO1_FINAL)/tsb_part.v FLAT_PART_SPEF=$(ECO1_FINAL)/tsb_part.spef \
   FLAT_TOP_NETLIST=$(ECO1_TOP_FINAL)/tsb_top.v \
   RISKS=$(ECO1)/risks RISK_BENCH=$(ECO1)/src/tb/tsb_tb.sv RISK_CONFIG=tsb_top_eco1 \
