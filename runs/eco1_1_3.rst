@@ -20,18 +20,20 @@ are not all zero never wins. Synthesis of the patched copy keeps every register 
 
 Net names do not survive synthesis, so ``flow/eco1/nets.py`` simulates the routed netlist and the patched
 synthesized netlist on the same 256 random register states, inputs and SRAM outputs, and finds nets by
-their values. Each lane word bit is the queue slot that ``current_slot`` selects. For 248 of the 256 bits
-some net carries it, and the other 8 are made from the widest partial selection that a net carries and a
-NOR2 of the missing slot's select and register. Inside each win register's own logic the script tries
+their values. Each lane word bit is the queue slot that ``current_slot`` selects. Every one of the 256
+bits has a net that carries it or its complement. The script can also make a bit from the widest partial
+selection that a net carries and a NOR2 for each missing slot, which run 1 used but the final plan does
+not need. Inside each win register's own logic the script tries
 every entry net with the negative test put on it, with and without the register's load condition (state
 WAIT with the committed t returning), and keeps the entry nearest the register that gives exactly the
 patched next state. Only two kinds of entry do: the lane's hit mask, six to nine gates ahead of the
 register, and the register's own input with the load condition. The planned gates are simulated too, and
 the script stops unless every win register then gets the patched next state.
 
-The final plan adds 120 cells: per lane an OR tree of the 31 magnitude bits (OR5, OR4, OR3, OR2, NAND3 and
-NAND2 gates, INV where a bit is only inverted), an AND2 of the sign and the load condition, an OAI21 and an
-AND2 (SLVT) on the register's input, and one NOR3 for the load condition, which all lanes share.
+The final plan adds 120 cells: per lane an OR tree of the 31 magnitude bits (35 OR5, 7 OR4, 5 OR2, 34
+NAND3 and 5 NAND2 over the eight lanes, NAND gates where a bit's net carries its complement, and 9 INV), an
+AND2 of the sign and the load condition, an OAI21 and an AND2 (SLVT) on the register's input, and one NOR3
+for the load condition, which all lanes share.
 
 Runs
 ----
@@ -74,13 +76,13 @@ Runs
      - 387 (734 counted by sign-off)
      - -41.0
      - +29.4 (31 cells)
-     - kept; 6 clock nets and 348 other nets moved by the router
+     - kept; 347 other nets moved by the router, 6 of them clock nets
    * - 5
      - every other wire held as special wiring, neighbours of shut-in pins and markers freed
      - 120
      - 570
      - -53.7
-     - +29.9
+     - +29.8
      - 29 pin nets freed, a view arc moved by 27.3 ps
    * - 6
      - clock and pin nets never freed (four threads)
@@ -114,13 +116,13 @@ Runs
 Run 1 chose its nets with a simulator whose Liberty parser gave ``!`` a wider reach than ``*``, so the
 signatures of most gates were wrong and the routed and the synthesized netlist of release 1.2 disagreed on
 3,366 registers. The parser was rewritten as a small recursive descent, after which the two netlists of
-release 1.2 agree on all eight win registers, and the patched one differs from them there alone. Runs 2 and 3 show that the taps, not the new gates,
-cost the setup: the lane word nets are the compare's own inputs, driven by x1 gates, and a tap with a long
-branch slowed them by up to 60 ps. Run 4 taps the copy of each bit with the most slack, and 31 cells on
-the compare's paths then moved to a faster threshold flavour where they stand, which brought the worst
-end back to the start's +29.4 ps.
+release 1.2 agree on all eight win registers, and the patched one differs from them there alone. Runs 2
+and 3 show that the taps, not the new gates, cost the setup: the lane word nets are the compare's own
+inputs, driven by x1 gates, and in run 2 a tap's long branch loaded a NAND2x1 on the worst path with 19.7
+fF. Run 4 taps the copy of each bit with the most slack, and 31 cells on the compare's paths then moved to
+a faster threshold flavour where they stand, which brought the worst end back to the start's +29.4 ps.
 
-The router moved 6 clock nets and 348 signal nets beside the new wires in run 4, and the views' port arcs
+The router moved 347 nets beside the new wires in run 4, 6 of them clock nets, and the views' port arcs
 moved with them. Runs 5 to 8 tried to hold every other wire. Holding wires as special wiring loses the
 clock nets' double spacing, so the new wires ran beside the clock nets, whose capacitance rose (384 of
 908 clock nets changed in the extraction) and the clock's mean latency rose by 4.0 ps at SS, which cost the
