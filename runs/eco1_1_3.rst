@@ -54,7 +54,7 @@ Runs
      - 381
      - -263.9
      - not run
-     - wrong nets: the simulator read ``!A * !B`` as ``!(A * !B)``
+     - wrong nets: the simulator read ``!A * !B`` as ``!A ^ B``
    * - 2
      - simulator corrected and checked against the patched netlist; the register's input with the load
        condition; the earliest copy of each bit; gates at the register
@@ -113,7 +113,7 @@ Runs
      - +29.4 (31 cells)
      - signed off below
 
-Run 1 chose its nets with a simulator whose Liberty parser gave ``!`` a wider reach than ``*``, so the
+Run 1 chose its nets with a simulator whose Liberty parser let ``*`` bind before the ``!`` ahead of it, so the
 signatures of most gates were wrong and the routed and the synthesized netlist of release 1.2 disagreed on
 3,366 registers. The parser was rewritten as a small recursive descent, after which the two netlists of
 release 1.2 agree on all eight win registers, and the patched one differs from them there alone. Runs 2
