@@ -192,6 +192,8 @@ ECO1_CHECK_VARS := FLAT=$(ECO1)/flat FLAT_PART_NETLIST=$(ECO1_FINAL)/tsb_part.v 
   TARGETS_TOP_REPORT=$(BUILD)/signoff/tsb_top_eco1/report.json
 .PHONY: eco1-checks
 eco1-checks: eco1-sources
-	$(MAKE) $(ECO1_CHECK_VARS) reset-xcheck flat-timing risk-paths targets
-	$(MAKE) $(ECO1_PART)/scan_flush.txt $(ECO1_TOP)/scan_flush.txt $(ECO1)/views.txt $(ECO1)/view_faults.txt \
-	  $(ECO1)/top_unchanged.txt eco1-old-bench
+	status=0; \
+	$(MAKE) -k $(ECO1_CHECK_VARS) reset-xcheck flat-timing risk-paths targets || status=1; \
+	$(MAKE) -k $(ECO1_PART)/scan_flush.txt $(ECO1_TOP)/scan_flush.txt $(ECO1)/views.txt $(ECO1)/view_faults.txt \
+	  $(ECO1)/top_unchanged.txt eco1-old-bench || status=1; \
+	exit $$status
