@@ -630,5 +630,7 @@ The change of release 1.3 shows the steps.
    configuration's frozen table proves that ports, pins, pin order, outline, clock tree and placement are
    those of the release.
 
-The top is not changed. Its own change configuration signs off the release's top database with the
-changed partition's views and stream, and its frozen table keeps every cell and wire of the top.
+The top is not changed. Its own change configuration signs off a copy of the release's top database
+with the changed partition's views and stream. Its frozen table names every cell and wire of the top, but
+the sign-off command will not compare a layout with an equal start, so a byte-for-byte compare of the
+top's DEF and netlist with the release's stands in.
