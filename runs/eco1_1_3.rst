@@ -245,6 +245,11 @@ pins' registers are clocked from leaves whose nets the router moved beside the c
 hold no gate of the change. The top side of the spill_fill inputs fell from +101.7 to +99.7 ps, and every
 other side of every interface moved by 0.5 ps or less.
 
+A further run (run 10, in a scratch copy of the flow, not committed) aimed the threshold swaps 3 ps past the
+start's worst slack: 39 cells moved to a faster flavour and the flow's worst setup rose to +32.0 ps, but
+sign-off's timing group still read +32.5 ps at ``opr_req_field[1]`` and +33.7 ps at ``opr_req_valid``, so
+the 1.8 ps lie in the clock of those pin registers, not in logic that a swap can speed up.
+
 The timing views of the changed partition differ from release 1.2's: 212 of the 9,404 tables of the slow
 functional view by more than 1 ps, 81 setup and 71 hold checks of input pins (up to 8.9 ps at
 ``step_in_beat[64]``), 58 output delays (up to 5.5 ps) and the minimum period, from 867.3 to 894.8 ps,
