@@ -380,17 +380,19 @@ include flow/eco1/eco1.mk
 # since the command takes --record and --release only apart.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-# The top is laid out in a second make, which finds the partition's views that the first one wrote.
+# The top is laid out in a second make, which finds the partition's views that the first one wrote. Every
+# sign-off run and own check runs even where an earlier one fails, and the make fails at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) part-layout
 	$(MAKE) top-gds
 	$(MAKE) eco1-layout
-	signoff run signoff/tsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/tsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/tsb_part_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/tsb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) -j4 part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets targets-test \
-	  flat-timing flat-timing-test part-cell-classes top-cell-classes cell-classes-test top-clock-sinks \
-	  PART_SCAN_NETLIST=$(PART_FINAL)/tsb_part.v TOP_SCAN_NETLIST=$(TOP)/final/tsb_top.v
-	$(MAKE) eco1-checks
+	status=0; \
+	for config in tsb_part tsb_top tsb_part_eco1 tsb_top_eco1; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) -k -j4 part-check part-scan-flush top-scan-flush reset-xcheck scan-link-proof dft-test targets \
+	  targets-test flat-timing flat-timing-test part-cell-classes top-cell-classes cell-classes-test top-clock-sinks \
+	  PART_SCAN_NETLIST=$(PART_FINAL)/tsb_part.v TOP_SCAN_NETLIST=$(TOP)/final/tsb_top.v || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status

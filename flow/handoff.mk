@@ -148,6 +148,8 @@ handoff:
 # figures. It times whatever the folder holds and never rebuilds it.
 HANDOFF_READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_FIGURES ?= runs/signoff.csv
+# record rows of a changed design's own configuration, such as tsb_part=tsb_part_eco1
+HANDOFF_RECORD_NAMES ?=
 $(HANDOFF_READBACK)/%: override private NUM_CORES := $(HANDOFF_THREADS)
 READBACK_FLOORPLANS := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_READBACK)/floorplan_$(view).txt)
 READBACK_PART := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_READBACK)/tsb_part_$(view).tsv)
@@ -178,8 +180,10 @@ $(READBACK_TOP): $(HANDOFF_READBACK)/tsb_top_%.tsv: FORCE
 # figures moved by twice the tolerance and without one session
 .PHONY: handoff-readback handoff-readback-test
 handoff-readback: $(READBACK_FLOORPLANS) $(READBACK_PART) $(READBACK_TOP)
-	python3 flow/handoff/readback.py --handoff $(HANDOFF) --figures $(HANDOFF_FIGURES) $(READBACK_PART) $(READBACK_TOP) \
+	python3 flow/handoff/readback.py --handoff $(HANDOFF) --figures $(HANDOFF_FIGURES) \
+	  $(addprefix --record-name ,$(HANDOFF_RECORD_NAMES)) $(READBACK_PART) $(READBACK_TOP) \
 	  | tee $(HANDOFF_READBACK)/report.txt
 handoff-readback-test: flow/handoff/readback.py
 	python3 flow/handoff/readback.py --handoff $(HANDOFF) --figures $(HANDOFF_FIGURES) \
+	  $(addprefix --record-name ,$(HANDOFF_RECORD_NAMES)) \
 	  --plant $(HANDOFF_READBACK)/faults $(READBACK_PART) $(READBACK_TOP) | tee $(HANDOFF_READBACK)/faults.txt

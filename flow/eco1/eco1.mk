@@ -197,3 +197,14 @@ eco1-checks: eco1-sources
 	$(MAKE) -k $(ECO1_PART)/scan_flush.txt $(ECO1_TOP)/scan_flush.txt $(ECO1)/views.txt $(ECO1)/view_faults.txt \
 	  $(ECO1)/top_unchanged.txt eco1-old-bench || status=1; \
 	exit $$status
+
+# hand-off of the changed block: the changed partition's layout and views, the unchanged top, and the flat
+# timing of the change, read back against the change configurations' record rows
+ECO1_HANDOFF_VARS := $(ECO1_CHECK_VARS) HANDOFF=$(ECO1)/handoff HANDOFF_PART_DIR=$(ECO1_FINAL) \
+  HANDOFF_PART_VIEWS=$(ECO1_PART)/views HANDOFF_TOP_DIR=$(ECO1_TOP_FINAL) HANDOFF_READBACK=$(ECO1)/handoff_readback \
+  HANDOFF_RECORD_NAMES="tsb_part=tsb_part_eco1 tsb_top=tsb_top_eco1"
+.PHONY: eco1-handoff eco1-handoff-readback
+eco1-handoff:
+	$(MAKE) $(ECO1_HANDOFF_VARS) handoff
+eco1-handoff-readback:
+	$(MAKE) $(ECO1_HANDOFF_VARS) handoff-readback handoff-readback-test

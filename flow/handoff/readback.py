@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: readback.py --handoff DIR --figures signoff.csv [--plant DIR] TIMING.tsv..
+# usage: readback.py --handoff DIR --figures signoff.csv [--record-name LEVEL=NAME].. [--plant DIR] TIMING.tsv..
 import argparse
 import csv
 import hashlib
@@ -88,9 +88,10 @@ def compare(sessions, figures):
     lines = []
     problems = []
     for level in LEVELS:
+        name = RECORD_NAMES.get(level, level)
         try:
-            period = figures[(level, "period_ns")] * 1000
-            signed = {side: figures[(level, f"{side}_slack_ns")] * 1000 for side in ["setup", "hold"]}
+            period = figures[(name, "period_ns")] * 1000
+            signed = {side: figures[(name, f"{side}_slack_ns")] * 1000 for side in ["setup", "hold"]}
         except KeyError as missing:
             problems.append(f"sign-off figure {missing} is missing")
             continue
@@ -120,8 +121,17 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--figures", required=True)
 parser.add_argument("--plant")
+parser.add_argument("--record-name", action="append", default=[])
 parser.add_argument("timing", nargs="+")
 args = parser.parse_args()
+
+# a changed design is judged against the record rows of its own sign-off configuration
+RECORD_NAMES = {}
+for pair in args.record_name:
+    level, _, name = pair.partition("=")
+    if level not in LEVELS or not name:
+        sys.exit(f"readback: --record-name {pair} is not LEVEL=NAME with a level of {LEVELS}")
+    RECORD_NAMES[level] = name
 manifest = os.path.join(args.handoff, "MANIFEST.tsv")
 figures = read_figures(args.figures)
 sessions, unread = read_sessions(args.timing)
@@ -141,7 +151,8 @@ if args.plant:
     shutil.copy(manifest, planted)
     moved = dict(figures)
     for level in LEVELS:
-        moved[(level, "setup_slack_ns")] += 2 * TOLERANCE * moved[(level, "period_ns")]
+        name = RECORD_NAMES.get(level, level)
+        moved[(name, "setup_slack_ns")] += 2 * TOLERANCE * moved[(name, "period_ns")]
     with open(os.path.join(args.plant, "signoff.csv"), "w") as file:
         file.write("name,figure,value\n")
         for (name, figure), value in sorted(moved.items()):
@@ -169,6 +180,8 @@ for (level, mode, corner), (setup, hold) in sorted(sessions.items()):
     print(f"{level:9} {mode:6} {corner:6} {setup:9.1f} {hold:9.1f}")
 print()
 print(f"worst against {args.figures} (ps)")
+for level, name in RECORD_NAMES.items():
+    print(f"{level} is judged against the record rows of {name}")
 print(f"{'level':9} {'slack':6} {'readback':>9} {'signoff':>9} {'diff':>8} {'limit':>6}  where")
 for line in lines:
     print(line)
