@@ -23,6 +23,30 @@ tsb_part,setup_slack_ns,0.034259
 tsb_part,synth_cells,36730
 tsb_part,timed_endpoints,69654
 tsb_part,wire_length_um,423636
+tsb_part_eco1,bench_cycles,9125
+tsb_part_eco1,bench_measure_end_ns,8007.1
+tsb_part_eco1,bench_measure_start_ns,511.1
+tsb_part_eco1,bench_operand_latency_cycles,8
+tsb_part_eco1,bench_operand_per_kcycle,498.8
+tsb_part_eco1,bench_single_owner_measure_end_ns,3270.6
+tsb_part_eco1,bench_single_owner_measure_start_ns,459.6
+tsb_part_eco1,bench_single_owner_operand_per_kcycle,405
+tsb_part_eco1,bench_single_owner_step_in_per_kcycle,392
+tsb_part_eco1,bench_single_owner_step_out_per_kcycle,389.7
+tsb_part_eco1,bench_step_in_per_kcycle,940.4
+tsb_part_eco1,bench_step_out_per_kcycle,934.5
+tsb_part_eco1,cell_area_um2,8030.18
+tsb_part_eco1,core_area_um2,22337.1
+tsb_part_eco1,die_area_um2,23004.5
+tsb_part_eco1,excepted_endpoints,0
+tsb_part_eco1,exceptions,1
+tsb_part_eco1,hold_slack_ns,0.011155
+tsb_part_eco1,period_ns,0.937
+tsb_part_eco1,power_mw,63.9126
+tsb_part_eco1,setup_slack_ns,0.032537
+tsb_part_eco1,synth_cells,36378
+tsb_part_eco1,timed_endpoints,69654
+tsb_part_eco1,wire_length_um,428156
 tsb_top,bench_cycles,9105
 tsb_top,bench_measure_end_ns,8007.1
 tsb_top,bench_measure_start_ns,511.1
@@ -47,3 +71,27 @@ tsb_top,setup_slack_ns,0.046704
 tsb_top,synth_cells,27931
 tsb_top,timed_endpoints,77450
 tsb_top,wire_length_um,781557
+tsb_top_eco1,bench_cycles,9125
+tsb_top_eco1,bench_measure_end_ns,8007.1
+tsb_top_eco1,bench_measure_start_ns,511.1
+tsb_top_eco1,bench_operand_latency_cycles,8
+tsb_top_eco1,bench_operand_per_kcycle,498.8
+tsb_top_eco1,bench_single_owner_measure_end_ns,3270.6
+tsb_top_eco1,bench_single_owner_measure_start_ns,459.6
+tsb_top_eco1,bench_single_owner_operand_per_kcycle,405
+tsb_top_eco1,bench_single_owner_step_in_per_kcycle,392
+tsb_top_eco1,bench_single_owner_step_out_per_kcycle,389.7
+tsb_top_eco1,bench_step_in_per_kcycle,940.4
+tsb_top_eco1,bench_step_out_per_kcycle,934.5
+tsb_top_eco1,cell_area_um2,7605.1
+tsb_top_eco1,core_area_um2,24298.4
+tsb_top_eco1,die_area_um2,126554
+tsb_top_eco1,excepted_endpoints,4
+tsb_top_eco1,exceptions,2
+tsb_top_eco1,hold_slack_ns,0.009077
+tsb_top_eco1,period_ns,0.937
+tsb_top_eco1,power_mw,294.241
+tsb_top_eco1,setup_slack_ns,0.046704
+tsb_top_eco1,synth_cells,27931
+tsb_top_eco1,timed_endpoints,77450
+tsb_top_eco1,wire_length_um,781557
