@@ -958,4 +958,5 @@ runs 11, 12, 15, 18 and 19 kept no cell count.
 Change runs 1 to 9 are release 1.3's change on the routed partition of run 28, each a run of ``make
 eco1-layout`` from the same start (``runs/eco1_1_3.rst``, Runs). Run 9 routed clean (no violation, no
 antenna), with +29.4 ps of setup and +11.0 ps of hold on the flow's extraction, 43,816 cells less taps and
-734 nets rerouted.
+734 nets rerouted. Change run 9's flow ran again in the release 1.3 run from an empty folder, on commit 378654d, with the
+same sign-off figures (``runs/release_1_3.rst``).
