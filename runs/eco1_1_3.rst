@@ -260,7 +260,7 @@ Own checks
 ----------
 
 On the changed design, each as ``make eco1-checks`` ran it in the development build (the known risks with the latency of release
-1.2's record, since the change configurations have none yet):
+1.2's record, since the change configurations had no record rows then):
 
 .. list-table::
    :header-rows: 1
