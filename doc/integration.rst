@@ -267,7 +267,7 @@ while it is low, and it must stay low for at least four edges. It is registered 
 more in each partition, and it is timed as an ordinary input with a 330 ps input delay. Reset clears all
 control state, sets ``CTRL`` to 0x00000001 and ``TMAX`` to 0x7f800000, and keeps the SRAM contents, but a
 closest-hit record reads as undefined until its thread's next init beat. Beats and reads in flight are lost
-and get no response (Interface, Reset). The testbench checks the ready and valid outputs cycle by cycle
+and get no response, apart from those answered in the first two cycles of reset (Interface, Reset). The testbench checks the ready and valid outputs cycle by cycle
 through resets in mid-traffic (Verification, Checks).
 
 .. list-table:: Ports in reset and after it
@@ -284,7 +284,8 @@ through resets in mid-traffic (Verification, Checks).
      - low from the third cycle after the edge that samples ``rst_n`` low
      - low until the response or return of a transfer taken after reset
    * - ``rt_step_out_beat``, ``vrf_opr_rsp_tag``, ``vrf_opr_rsp_data``
-     - undefined
+     - valid with their valid output in the first two cycles after the edge that samples ``rst_n`` low,
+       undefined after them
      - valid only with their valid output
    * - ``rt_step_in_*``, ``vrf_opr_req_*`` inputs
      - ignored, since ready is low

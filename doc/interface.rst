@@ -138,6 +138,8 @@ A beat is a 32-bit header in bits 31 to 0 and eight lane words, lane word ``i`` 
      - ``seq``
      - returned unchanged in the response
 
+A field that has no meaning for the beat's kind is ignored, and ``field`` is still copied into the response.
+
 A response beat has the same layout. ``kind``, ``part``, ``warp``, ``group``, ``field`` and ``seq`` are copied from the request. Bits 18 to 11 carry status A and bits 26 to 19 status B.
 
 .. list-table:: Response
@@ -149,7 +151,7 @@ A response beat has the same layout. ``kind``, ``part``, ``warp``, ``group``, ``
      - lane word ``i``
    * - step
      - lane popped an empty stack
-     - lane's thread is truncated
+     - lane's thread is truncated after this beat
      - popped entry, or 0 where the lane did not pop or its stack was empty
    * - hit, field 0
      - lane's new t won
@@ -174,7 +176,7 @@ Each thread owns a stack of up to eight 32-bit entries in the partition and one 
 
 A push onto a stack of eight moves its four oldest entries into the overflow group (a spill), and the stack then holds five entries. If the overflow group was already full, its old contents are lost and the thread is marked truncated. With spilling disabled (``CTRL`` bit 0 clear), the four oldest entries are dropped instead, the overflow group is left as it was, and the thread is marked truncated. When a beat leaves a stack empty while its overflow group is full, the group is brought back (a fill): the stack holds the four entries again, in their old order, and the group is empty. A step beat waits while any lane with its pop or push bit set has a fill in flight, and an init beat waits while any of its eight lanes has one, so a pop never sees an empty stack while its group is on the way back and a fill never lands on a new query.
 
-The truncated mark stays until the thread's next init beat. It is reported in status B of every step response for the lane.
+The truncated mark stays until the thread's next init beat. It is reported in status B of every step response for the lane, starting with the response of the beat whose push truncates the thread.
 
 Hit
 ~~~
@@ -214,14 +216,15 @@ A configuration beat writes register ``push_mask`` (bits 18 to 11) with lane wor
 Operand reads
 -------------
 
-An operand read returns one field of the records of 16 lanes (lanes 0 to 15 or 16 to 31) of one warp. Returns from one partition come in the order of their requests. Returns from different partitions can come in any order, and the tag tells them apart. Without bank conflicts, the data is valid at the west pins at most 10 cycles after the cycle in which the request was taken.
+An operand read returns one field of the records of 16 lanes (lanes 0 to 15 or 16 to 31) of one warp. Returns from one partition come in the order of their requests. Returns from different partitions can come in any order, and the tag tells them apart. The tag is only carried, and any value may repeat. Without bank conflicts, the data is valid at the west pins at most 10 cycles after the cycle in which the request was taken.
 
-A read sees, for each lane, the record of the last hit group of that lane whose four responses had all left ``rt_step_out`` before the read was taken, or of a later one. Groups still in flight at that time may or may not be seen, each lane on its own.
+A read sees, for each lane, the record of the last hit group or init of that lane whose responses had all left ``rt_step_out`` at or before the edge that takes the read, or of a later one. Groups and inits still in flight at that time may or may not be seen, each lane on its own.
 
 Order and collisions
 --------------------
 
 * Beats for one partition are answered in the order in which they were taken. Responses of different partitions can interleave in any order.
+* No response waits for a later beat.
 * Beats for one thread take effect in order. A push followed by a pop of the same entry returns the pushed word, whichever beats they are in, also where the other entry of the same 64-bit stack word is written in between. Hit groups of the two lanes that share a record word commit without losing either lane's fields.
 * A spill and a later fill of one thread always return the spilled entries, including when the spill waits in the top.
 * Two partitions that return operands in the same cycle are both served, one after the other.
@@ -230,7 +233,7 @@ Order and collisions
 Reset
 -----
 
-``rst_n`` is sampled at each rising edge and must stay low for at least four edges. It resets all control state: every stack is empty, every overflow group is free, no thread is truncated, ``CTRL`` and ``TMAX`` take their reset values, and all queues and credits are cleared. SRAM contents are kept but records read as undefined until their next init. In the first cycle after the edge that samples ``rst_n`` low, ``rt_step_in_ready`` and ``vrf_opr_req_ready`` are low, and ``rt_step_out_valid`` and ``vrf_opr_rsp_valid`` fall within three cycles. Beats and reads that were in flight are lost and get no response. A ready output rises only once all logic behind it is out of reset, at most four cycles after the first edge that samples ``rst_n`` high. A beat or read that is taken in the first cycle after that is served normally.
+``rst_n`` is sampled at each rising edge and must stay low for at least four edges. It resets all control state: every stack is empty, every overflow group is free, no thread is truncated, ``CTRL`` and ``TMAX`` take their reset values, and all queues and credits are cleared. SRAM contents are kept but records read as undefined until their next init. In the first cycle after the edge that samples ``rst_n`` low, ``rt_step_in_ready`` and ``vrf_opr_req_ready`` are low. In that cycle and the next, a response or an operand return may still be offered. Each one is the complete and correct response or return of a beat or read taken before that edge, and a response counts as a transfer when it is taken. From the third cycle on, ``rt_step_out_valid`` and ``vrf_opr_rsp_valid`` are low while reset lasts. Every other beat and read in flight is lost and gets no response. A ready output rises only once all logic behind it is out of reset, at most four cycles after the first edge that samples ``rst_n`` high. A beat or read that is taken in the first cycle after that is served normally.
 
 Partition channels
 ------------------

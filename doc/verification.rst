@@ -158,20 +158,10 @@ Then three hit groups follow back to back on one lane group whose init sets t to
 
 Every response and return of the directed test is checked by the model as in the rest of the run. Besides, each of its responses is compared in all 288 bits with a hand-worked answer, and each of its 16 returns with the hand-worked records: a winner holds the words of its group, and every other lane the ``TMAX`` of its init, 0xffffffff, 0xffffffff and 0. A difference prints a ``MISMATCH`` line that ends in "against the hand-worked answer" or "against the hand-worked record". The final sweep of the run reads these records once more through the model.
 
-Readings of the specification
------------------------------
-
-Where the interface specification leaves room, the bench takes these readings:
-
-* Status B of a step response is the truncated mark after the beat, so the push that truncates a thread already reports it.
-* The rule for operand reads against hit groups in flight also applies to inits, since an init replaces the record in the same way.
-* Hit and init beats carry a zero ``pop_mask``. Step and init beats carry a random ``field``.
-* Valid outputs "fall within three cycles" is read as low in the third cycle after the edge that samples reset and in every cycle after it while reset lasts.
-
 Not covered
 -----------
 
-The bench cannot see the partition channels, so their credits, the marker acknowledgement and the spill engine's row merge are checked only through their effect at the pins. A row merge happens only when a spill waits at least four cycles in its slice, so that the spill of the other thread of its row arrives behind it. The spill storm brings that about in some runs but not in all, and which runs reach it can change with the traffic. The bench does not check that ready outputs come from registers, and it holds ``scan_en`` low. The throughput goals are judged by sign-off from the printed figures, not by the bench, and so is the timing of the step path, which the specification leaves free.
+The bench cannot see the partition channels, so their credits, the marker acknowledgement and the spill engine's row merge are checked only through their effect at the pins. A row merge happens only when a spill waits at least four cycles in its slice, so that the spill of the other thread of its row arrives behind it. The spill storm brings that about in some runs but not in all, and which runs reach it can change with the traffic. The bench does not check that ready outputs come from registers, and it holds ``scan_en`` low. It neither checks nor counts the responses and returns that the block still offers in the first two cycles of a reset. Its hit, init and configuration beats carry a zero ``pop_mask`` and its configuration beats a zero ``field``, so the rule that a field without a meaning for the kind is ignored is tested only for ``field`` in step and init beats and for ``part``, ``warp``, ``group`` and lane words 1 to 7 in configuration beats. Reads in flight always carry different tags, so a repeated tag is not tested. The throughput goals are judged by sign-off from the printed figures, not by the bench, and so is the timing of the step path, which the specification leaves free.
 
 The bench cannot see whether a compare takes the committed t from the write pipeline or from the bank. For the release 1.3 runs below, a probe was added to a scratch copy of the release 1.3 RTL and run in ``+test=collisions`` with seeds 1 to 4. In the directed test, only the second of the three back-to-back hit groups took its committed t (lanes 0 and 1) from the write pipeline, and the third group read the bank, so -0 is not tested against a forwarded t. The probe is not part of the bench, and a change of the RTL's timing can move these compares.
 
