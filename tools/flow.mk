@@ -8,6 +8,8 @@ FLOW_TOOL = laypnr -no_splash -threads $(NUM_CORES)
 LAYOUT = $(FLOW_TOOL) -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES)
+# the extraction of routed wires that a layout stage calls on its own DEF (flow/extraction.tcl)
+export EXTRACTION = $(OPENROAD) -exit flow/spef.tcl
 EQUIVALENCE = eqcheck
 EQUIVALENCE_REFERENCE = gatesyn ref
 # the place and route tool's own commands, which every layout stage sources
