@@ -174,7 +174,7 @@ $(PART)/groute.def $(PART)/groute.v: $(PART)/groute.odb
 
 # detailed route, then timing on extracted wires
 $(PART)/keys/route.key: $(PART)/groute.odb constraints/tsb_part.sdc $(PART_SHIFT_SDC) $(LAYOUT_COMMON) \
-  flow/part/scenes.tcl flow/part/route.tcl FORCE
+  flow/part/scenes.tcl flow/part/route.tcl flow/extraction.tcl flow/spef.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(PART)/route.odb: $(PART)/keys/route.key
 	$(PART_STAGE) GROUTE_DB=$(PART)/groute.odb $(LAYOUT) flow/part/route.tcl > $(@D)/logs/route.log 2>&1 \
@@ -184,7 +184,7 @@ $(PART)/route.def $(PART)/route.v: $(PART)/route.odb
 
 # hold and setup repaired on the extracted routes, with only the new and changed cells routed again
 $(PART)/keys/eco.key: $(PART)/route.odb constraints/tsb_part.sdc $(PART_SHIFT_SDC) $(LAYOUT_COMMON) \
-  flow/part/scenes.tcl flow/part/eco.tcl FORCE
+  flow/part/scenes.tcl flow/part/eco.tcl flow/extraction.tcl flow/spef.tcl FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(PART)/eco.odb: $(PART)/keys/eco.key
 	$(PART_STAGE) ROUTED_DB=$(PART)/route.odb $(LAYOUT) flow/part/eco.tcl > $(@D)/logs/eco.log 2>&1 \

@@ -4,9 +4,8 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# cut resistances in ohm per cut, as sign-off sets them before its extraction
-# The layout tool's own extraction leaves the cuts out and read the top's clock tree 150 ps early at the
-# slow corner, so every timing decision on routed wires takes this extraction instead.
+# cut resistances in ohm per cut, as sign-off sets them before its extraction, since the kit's technology
+# LEF gives the cuts none and the extractor would leave them out
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }

@@ -53,7 +53,7 @@ $(ECO1_PART)/nets.tcl: $(PART_FINAL)/tsb_part.v $(ECO1_PART)/synth.v $(ECO1_PART
 
 # the change on the routed database, where the gates are placed, routed and timed and the fill goes back,
 # then the partition's parasitics, timing and stream as at release 1.2
-ECO1_SCRIPTS := flow/eco1/part.tcl
+ECO1_SCRIPTS := flow/eco1/part.tcl flow/extraction.tcl flow/spef.tcl
 $(ECO1_PART)/keys/eco.key: $(PART_FINAL)/tsb_part.odb $(ECO1_PART)/nets.tcl $(ECO1_SCRIPTS) $(LAYOUT_COMMON) \
   flow/part/scenes.tcl constraints/tsb_part.sdc $(PART_SHIFT_SDC) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)

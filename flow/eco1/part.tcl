@@ -2,6 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/part/settings.tcl
 source $flow/part/scenes.tcl
+source $flow/extraction.tcl
 
 read_scene_libraries
 read_db $::env(START_DB)
@@ -12,11 +13,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
 set block [ord::get_db_block]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc extract_and_time {stage} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::results/$stage.spef
+  extract_routed $::results/$stage.spef
   read_spef $::results/$stage.spef
   read_modes
   report_scenes $stage

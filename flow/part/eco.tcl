@@ -2,6 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/part/settings.tcl
 source $flow/part/scenes.tcl
+source $flow/extraction.tcl
 
 read_scene_libraries
 read_db $::env(ROUTED_DB)
@@ -13,12 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_routing_layer-$top_routing_layer
 source $flow/clock_routing.tcl
 route_clock_first $bottom_routing_layer-$top_routing_layer {}
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# the timer takes the extracted wires from the written file
 proc extract_and_time {stage} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::results/eco.spef
+  extract_routed $::results/eco.spef
   read_spef $::results/eco.spef
   read_modes
   report_scenes $stage

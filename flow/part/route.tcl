@@ -2,6 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/part/settings.tcl
 source $flow/part/scenes.tcl
+source $flow/extraction.tcl
 
 read_scene_libraries
 read_db $::env(GROUTE_DB)
@@ -31,9 +32,7 @@ check_supplies 0
 # the database goes out before extraction, which drops the router's patches
 save_stage route
 
-# the timer takes the extracted wires from the written file
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/route.spef
+extract_routed $results/route.spef
 read_spef $results/route.spef
 read_modes
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \

@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common.tcl
 source $flow/top/scenes.tcl
+source $flow/extraction.tcl
 
 read_corner_libraries slow
 read_db $::env(HOLD_DB)
@@ -30,7 +31,8 @@ check_supplies 0
 # the database goes out before extraction, which drops the router's patches
 save_stage route
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $results/route_timing.spef
+read_spef $results/route_timing.spef
 report_checks -path_delay max -scenes func_slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
   > $reports/route_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold_paths.txt

@@ -94,10 +94,11 @@ $(TOP)/hold.odb: $(TOP)/keys/hold.key
 $(TOP)/hold.def $(TOP)/hold.v: $(TOP)/hold.odb
 
 # detailed route up to M7, then timing on extracted wires at the slow corner
-$(TOP)/keys/route.key: $(TOP)/hold.odb $(TOP_MODES) $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/route.tcl FORCE
+$(TOP)/keys/route.key: $(TOP)/hold.odb $(TOP_MODES) $(PART_LIB_SLOW) $(TOP_FLOW) flow/top/route.tcl flow/extraction.tcl \
+  flow/spef.tcl $(TOP_PART_LEF) FORCE
 	@$(KEY) $@ $(filter-out FORCE,$^) -- $(LAYOUT_VERSION) $(KIT_SETTINGS)
 $(TOP)/route.odb: $(TOP)/keys/route.key
-	$(TOP_STAGE) HOLD_DB=$(TOP)/hold.odb $(LAYOUT) flow/top/route.tcl > $(@D)/logs/route.log 2>&1 \
+	$(TOP_STAGE) HOLD_DB=$(TOP)/hold.odb MACRO_LEFS="$(TOP_LEFS)" $(LAYOUT) flow/top/route.tcl > $(@D)/logs/route.log 2>&1 \
 	  || { tail -20 $(@D)/logs/route.log; exit 1; }
 	grep -E '^(timing|route|balance):' $(@D)/logs/route.log
 $(TOP)/route.def $(TOP)/route.v: $(TOP)/route.odb
