@@ -9,7 +9,9 @@ the chip sees. The behaviour at the ports is specified in Interface.
 
 The power, IR and clock figures below come from the layouts of release 1.2, partition run 28 and top run
 21 on commit 29d8c90, from the sign-off runs of those layouts (Release 1.2 run) and from the flat timing of
-both layouts together, which is called the flat run here. The pins, straps, chains, port delays and
+both layouts together, which is called the flat run here. Release 1.4 rebuilds both layouts from the
+same RTL, pins and grid (partition run 29 and top run 22), with its own figures in the README and in the
+Release 1.4 run record. The pins, straps, chains, port delays and
 corner figures that name partition run 21 and top run 10 come from release 1.1 on commit 97189db, whose
 floorplan, pins and grid release 1.2 keeps. Figures that rest on
 the SRAMs' abstract models are marked as estimates.
@@ -437,8 +439,8 @@ Release 1.3
 -----------
 
 Release 1.3 changes one rule of the closest-hit commit: a new t below zero never wins (Interface, Hit).
-The change is made on the routed partition of release 1.2, and the top is not changed. An integrator of
-release 1.2 gets these new files, and keeps the rest.
+The change is made on the routed partition of the base release (1.2, and 1.4 since it was rebuilt), and
+the top is not changed. An integrator of the base release gets these new files, and keeps the rest.
 
 .. list-table::
    :header-rows: 1
@@ -447,17 +449,17 @@ release 1.2 gets these new files, and keeps the rest.
      - release 1.3
    * - GDS
      - new: the partition's stream with the cells and wires of the change, merged into the top's four
-       places; the top's own cells and wires are those of release 1.2
+       places; the top's own cells and wires are those of the base release
    * - netlist
-     - new for the partition (its cells are those of release 1.2 with the change's gates added and some
-       cells changed to a faster threshold flavour in place); the top's is that of release 1.2
+     - new for the partition (its cells are those of the base release with the change's gates added and some
+       cells changed to a faster threshold flavour in place); the top's is that of the base release
    * - SPEF
-     - new for the partition; the top's is that of release 1.2
+     - new for the partition; the top's is that of the base release
    * - Liberty
-     - new timing views of the partition at every corner and mode, whose arcs differ from release 1.2's as
+     - new timing views of the partition at every corner and mode, whose arcs differ from the base release's as
        the change record gives
    * - LEF
-     - the same pins, shapes, obstructions and outline as release 1.2 (compared pin by pin)
+     - the same pins, shapes, obstructions and outline as the base release (compared pin by pin)
    * - pins, port delays and budgets
      - unchanged
 

@@ -553,6 +553,8 @@ The SRAM rows are estimates. Hold into the SRAM pins needs 55 ps plus 8 ps of un
 
 Partition port budgets are not locked. They are derived from the floorplan as the wire length from each pin to its top register in the worst of the four contexts, written into the one partition constraint set and rebudgeted once from the first flat run with extracted parasitics (see Port budgets). Flat timing must close across both levels in all four placed contexts under that one constraint set.
 
+Every stage that times routed wires, the repairs after routing, a change made on the routed database and the final timing of each level, reads the extraction that sign-off makes: the open extractor with the cut resistances that sign-off sets. The layout tool's own extractor reads about 13% more capacitance per net. The flow's timing still reads port paths differently from sign-off, because a session with both corners loaded counts every port budget from one reference register for both corners.
+
 Known risks
 -----------
 

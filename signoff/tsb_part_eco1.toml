@@ -12,7 +12,7 @@ synth = "build/eco1/tsb_part/synth.v"
 def = "build/eco1/tsb_part/final/tsb_part.def"
 gds = "build/eco1/tsb_part/final/tsb_part.gds"
 
-# the change is made on the routed partition of release 1.2, whose rebuilt database is the start
+# the change is made on the routed partition of the base release, whose rebuilt database is the start
 [frozen]
 start = "build/tsb_part/final/tsb_part.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

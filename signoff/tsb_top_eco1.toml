@@ -7,7 +7,7 @@ patience = 3
 [vars]
 copy = "src"
 
-# a copy of the top of release 1.2, with the changed partition in its four places
+# a copy of the base release's top, with the changed partition in its four places
 [files]
 synth = "build/tsb_top/synth.v"
 def = "build/eco1/tsb_top/final/tsb_top.def"
@@ -23,7 +23,7 @@ lib = { slow = "build/eco1/tsb_part/views/tsb_part_ss.lib", fast = "build/eco1/t
 start = "build/tsb_top/final/tsb_top.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the change lies inside the partition, so the top keeps every cell, wire and pin of release 1.2"
+reason = "the change lies inside the partition, so the top keeps every cell, wire and pin of the base release"
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,5 @@
 # functional change 1 of release 1.3 (a negative t never wins), made on the routed databases of
-# release 1.2; included by the Makefile, whose variables (BUILD, PART, TOP, KEY, LAYOUT, ...) it uses
+# the base release; included by the Makefile, whose variables (BUILD, PART, TOP, KEY, LAYOUT, ...) it uses
 ECO1 := $(BUILD)/eco1
 ECO1_PART := $(ECO1)/tsb_part
 ECO1_TOP := $(ECO1)/tsb_top
@@ -38,7 +38,7 @@ $(ECO1_PART)/synth.v: $(ECO1_PART)/keys/synth.key
 	VERILOG_FILES="$(ECO1_RTL)" $(SYNTHESIS) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
 	scripts/cell_counts.sh $@ | tee $(@D)/reports/synth_counts.txt
 
-# the gates of the change and the nets that they join, planned on the routed netlist of release 1.2
+# the gates of the change and the nets that they join, planned on the routed netlist of the base release
 # against the patched one, with the earliest of the nets that carry each lane word bit
 ECO1_NETS := flow/eco1/nets.py --liberty $(SLOW_LIB_FILES) --reference $(ECO1_PART)/synth.v
 $(ECO1_PART)/candidates.txt: $(PART_FINAL)/tsb_part.v $(ECO1_PART)/synth.v flow/eco1/nets.py flow/kit.mk
@@ -52,7 +52,7 @@ $(ECO1_PART)/nets.tcl: $(PART_FINAL)/tsb_part.v $(ECO1_PART)/synth.v $(ECO1_PART
 	$(ECO1_NETS) $< --arrivals $(ECO1_PART)/arrivals.txt --out $@ | tee $(@D)/nets.log
 
 # the change on the routed database, where the gates are placed, routed and timed and the fill goes back,
-# then the partition's parasitics, timing and stream as at release 1.2
+# then the partition's parasitics, timing and stream as in the base flow
 ECO1_SCRIPTS := flow/eco1/part.tcl flow/extraction.tcl flow/spef.tcl
 $(ECO1_PART)/keys/eco.key: $(PART_FINAL)/tsb_part.odb $(ECO1_PART)/nets.tcl $(ECO1_SCRIPTS) $(LAYOUT_COMMON) \
   flow/part/scenes.tcl constraints/tsb_part.sdc $(PART_SHIFT_SDC) FORCE
@@ -101,7 +101,7 @@ $(ECO1_CORNER_VIEWS): $(ECO1_PART)/views/tsb_part_%.lib: $(ECO1_PART)/views/tsb_
 ECO1_PART_VIEWS := $(ECO1_PART)/views/tsb_part.lef $(ECO1_MODE_VIEWS) $(ECO1_CORNER_VIEWS) \
   $(foreach corner,$(VIEW_CORNERS),$(ECO1_PART)/views/tsb_part_$(corner).latency)
 
-# the top of release 1.2 as it stands, beside its stream with the changed partition in its four places
+# the base release's top as it stands, beside its stream with the changed partition in its four places
 ECO1_TOP_FINAL := $(ECO1_TOP)/final
 $(addprefix $(ECO1_TOP_FINAL)/,tsb_top.def tsb_top.v tsb_top.odb): $(ECO1_TOP_FINAL)/%: $(TOP)/final/%
 	@mkdir -p $(@D)
@@ -140,7 +140,7 @@ eco1-old-bench: eco1-sources
 
 # the project's own checks on the changed design: scan flush through every chain, the reset check on the
 # patched RTL, flat timing and the known risks with the changed partition, the layout targets, and the
-# partition's views against those of release 1.2
+# partition's views against those of the base release
 $(ECO1_PART)/scan_flush.txt: $(ECO1_FINAL)/tsb_part.v $(SCAN_FLUSH)
 	scripts/scan_flush.py --top tsb_part --netlist $< $(SCAN_OPTIONS) --work $(ECO1_PART)/scan_flush \
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
@@ -168,12 +168,12 @@ $(ECO1)/view_faults.txt: $(PART)/views/tsb_part_ss_func.lib $(PART)/views/tsb_pa
 	grep '^view_faults:' $@.log | tee $@
 
 # The sign-off command will not compare a layout with itself, so the top's frozen table cannot run on the
-# unchanged top. The top's layout and netlist are held to release 1.2's byte for byte instead, and the
+# unchanged top. The top's layout and netlist are held to the base top's byte for byte instead, and the
 # same check must fail on a copy with one cell moved.
 $(ECO1)/top_unchanged.txt: $(addprefix $(ECO1_TOP_FINAL)/,tsb_top.def tsb_top.v) $(TOP)/final/tsb_top.def $(TOP)/final/tsb_top.v
 	for name in tsb_top.def tsb_top.v; do \
-	  if cmp -s $(TOP)/final/$$name $(ECO1_TOP_FINAL)/$$name; then echo "$$name: equal to release 1.2"; \
-	  else echo "$$name: FAIL, differs from release 1.2"; exit 1; fi; \
+	  if cmp -s $(TOP)/final/$$name $(ECO1_TOP_FINAL)/$$name; then echo "$$name: equal to the base top"; \
+	  else echo "$$name: FAIL, differs from the base top"; exit 1; fi; \
 	done > $@.log
 	sed '0,/ PLACED ( /s/ PLACED ( \([0-9]*\)/ PLACED ( 1\1/' $(ECO1_TOP_FINAL)/tsb_top.def > $(ECO1)/top_moved.def
 	if cmp -s $(TOP)/final/tsb_top.def $(ECO1)/top_moved.def; then echo "the check passed a top with a moved cell"; exit 1; fi
