@@ -522,6 +522,46 @@ fillers. The figures rest on the abstract SRAM models and are estimates.
      - 0
      - 12,342
      - 55.3%
+   * - 29
+     - not read
+     - detailed route, on sign-off's extraction
+     - +29.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,308
+     - 55%
+   * - 29
+     - 43,858
+     - ECO, on sign-off's extraction
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,355
+     - 55%
+   * - 29
+     - 43,858
+     - final (flow)
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,355
+     - 55%
+   * - 29
+     - 43,858
+     - sign-off (SIGNOFF PASS)
+     - +31.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,355
+     - 55.3%
 
 Run 1 set the outline and the first placement, with port delays of a first guess. Run 2 took the
 first budget set of ``doc/budgets.rst`` on the same RTL. Runs 3 and 4 followed changes of the RTL, and
@@ -560,6 +600,11 @@ on M4 and M5 (23) or on the partition's layers (24), and runs 25 and 26 pad hold
 without and with a guard on setup. Run 27 is run 26's flow at eight threads from the floorplan, and run 28
 is run 27's flow again in the release 1.2 run from an empty folder, on commit 29d8c90, with the same final
 layout (``runs/release_1_2.rst``). Runs 23 to 25 kept no cell count, and run 22 no area.
+
+Run 29 is run 28's flow with every routed stage timed on sign-off's extraction, in the release 1.4 run
+from an empty folder on commit ee7c127 (``runs/routed_extraction_1_4.rst``, ``runs/release_1_4.rst``). A
+development run beside it gave the same DEF byte for byte. Its detailed route and ECO rows, unlike those
+of the earlier runs, read the extraction that sign-off makes.
 
 Top runs
 --------
@@ -931,6 +976,33 @@ flow. Area is that of the die's standard cells, taps and macros, the partitions 
      - 0
      - 0
      - 105,292
+   * - 22
+     - not read
+     - detailed route, on sign-off's extraction
+     - +16.3
+     - 0
+     - +32.0 (SS only)
+     - 0
+     - 0
+     - not read
+   * - 22
+     - 38,881
+     - final (flow)
+     - +27.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 105,308
+   * - 22
+     - 38,881
+     - sign-off (SIGNOFF PASS)
+     - +44.5
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 105,308
 
 Run 5 is the top flow on the partition of run 16, with the second budget set, the view that conditions the
 scan checks on ``scan_en`` and the budget view at the slow corner, whose flow figures are against the
@@ -955,8 +1027,17 @@ is run 20's flow again in the release 1.2 run from an empty folder, on commit 29
 layout (``runs/release_1_2.rst``). The cells of runs 16, 17, 20 and 21 are standard cells less taps, and
 runs 11, 12, 15, 18 and 19 kept no cell count.
 
+Run 22 is run 21's flow on the views of partition run 29, with its route stage timed on sign-off's
+extraction, in the release 1.4 run on commit ee7c127 (``runs/release_1_4.rst``). Its final flow figure is
+a clock gate's enable from ``u_part3/spill_valid``, which sign-off reads at a wider margin.
+
 Change runs 1 to 9 are release 1.3's change on the routed partition of run 28, each a run of ``make
 eco1-layout`` from the same start (``runs/eco1_1_3.rst``, Runs). Run 9 routed clean (no violation, no
 antenna), with +29.4 ps of setup and +11.0 ps of hold on the flow's extraction, 43,816 cells less taps and
 734 nets rerouted. Change run 9's flow ran again in the release 1.3 run from an empty folder, on commit 378654d, with the
 same sign-off figures (``runs/release_1_3.rst``).
+
+Change run 11 is change run 9's flow on partition run 29, with the change stage timed on sign-off's
+extraction, in the release 1.4 run (``runs/routed_extraction_1_4.rst``). It added 120 cells and swapped
+13 to a faster flavour, read +31.8 ps of setup and +11.6 ps of hold after the swaps, and sign-off read
++30.6 and +11.2 ps with 750 nets rerouted.
