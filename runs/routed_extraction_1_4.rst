@@ -161,7 +161,7 @@ What still differs
 With the extraction mended, the flow's timer and sign-off's still read port paths differently, because
 of how the port budgets' reference register is taken:
 
-* In a session with both corners loaded, the constraints' helper takes one register, the one nearest the
+* In a session with both corners loaded, the constraints' at_mean_arrival procedure takes one register, the one nearest the
   mean clock arrival at both corners together, as the reference of every port budget. Sign-off times each
   corner alone and takes the register nearest that corner's mean. On run 28 the flow's reference was
   clocked 3.3 ps after the mean at SS, which the input paths lost at setup. That offset moves with every
